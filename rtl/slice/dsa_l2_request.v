@@ -64,10 +64,13 @@ module dsa_l2_request (
   assign kind_fill    = cache_grant;
 
   // ADDRESSES
-  wire [21:0] tile  = pick_sector ? sector_tile : read_tile;
-  wire [2:0]  index = pick_sector ? sector_index : read_index;
-  wire [27:0] tile_addr  = cfg_tile_base + {1'b0, tile, 2'b00, index};
-  wire [27:0] cache_addr = cfg_size_base + {12'd0, cache_sector};
+  // Each source has its own adder and the choice is made on the sums, so
+  // that the late header select of a tile read reaches one adder and one
+  // multiplexer, and the arbiter's own decision is off the adder inputs.
+  wire [27:0] read_addr   = cfg_tile_base + {1'b0, read_tile, 2'b00, read_index};
+  wire [27:0] sector_addr = cfg_tile_base + {1'b0, sector_tile, 2'b00, sector_index};
+  wire [27:0] tile_addr   = pick_sector ? sector_addr : read_addr;
+  wire [27:0] cache_addr  = cfg_size_base + {12'd0, cache_sector};
 
   // OUTPUT REGISTER
   always @(posedge clk) begin
