@@ -24,6 +24,15 @@ $(PLATFORM_COPY)/lib.done: $(PLATFORM_COPY)/lib.hash
 	flow/common/platform.sh $(PLATFORM_COPY)
 	touch $@
 
+# GDS MERGE
+# The platform's layer map and the kit's cell layouts. The SRAMs have no
+# layout in the kit, so their cells stay empty.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,fakeram7_128x64 fakeram7_64x256 fakeram_256x128,$(ASAP7_DIR)/lef/$(m).lef)
+CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MERGE_ARGS := --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --empty 'fakeram.*'
+
 # SLICE
 # Each stage reads the database of the one before. A stage reruns when the hash
 # of its inputs changes, and its stamp is rewritten only then.
@@ -80,7 +89,7 @@ slice-place: $(B)/5_place.odb
 
 # CLOCK TREE AND GLOBAL ROUTE
 # Both stages run OpenROAD on 8 threads, set in their scripts.
-$(B)/6_cts.hash: $(B)/5_place.odb flow/slice/6_cts.tcl $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
+$(B)/6_cts.hash: $(B)/5_place.odb flow/slice/6_cts.tcl flow/common/sram_clock.tcl $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(B)/6_cts.odb: $(B)/6_cts.hash
@@ -92,10 +101,29 @@ $(B)/7_grt.hash: $(B)/6_cts.odb flow/slice/7_grt.tcl $(SLICE_SDC) $(OPENROAD_COM
 $(B)/7_grt.odb: $(B)/7_grt.hash
 	$(SLICE_ENV) $(OPENROAD) flow/slice/7_grt.tcl 2>&1 | tee $(B)/7_grt.log
 
+$(B)/8_route.hash: $(B)/7_grt.odb flow/slice/8_route.tcl $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(B)/8_route.odb: $(B)/8_route.hash
+	$(SLICE_ENV) $(OPENROAD) flow/slice/8_route.tcl 2>&1 | tee $(B)/8_route.log
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+$(B)/9_final.hash: $(B)/8_route.odb flow/slice/9_final.tcl flow/common/gds_merge.py $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(B)/9_final.odb: $(B)/9_final.hash
+	$(SLICE_ENV) $(OPENROAD) flow/slice/9_final.tcl 2>&1 | tee $(B)/9_final.log
+	$(PYTHON_EXE) flow/common/gds_merge.py dsa_slice $(B)/9_final.def $(B)/9_final.gds $(GDS_MERGE_ARGS) \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) 2>&1 | tee $(B)/9_final_gds.log
+
+$(B)/9_final.gds $(B)/9_final.v $(B)/9_final.spef: $(B)/9_final.odb ;
+
 slice-cts: $(B)/6_cts.odb
 slice-grt: $(B)/7_grt.odb
+slice-route: $(B)/8_route.odb
+slice-final: $(B)/9_final.odb
 
-.PHONY: slice-cts slice-grt
+.PHONY: slice-cts slice-grt slice-route slice-final
 
 # CI
 # Through global placement, then the flow's own checks on that database. The

@@ -108,9 +108,11 @@ is ``t[23:2]`` of the global index ``t``, so the tile's first sector is
 
 The top holds ``clk_wake`` at 1 in every cycle in which it offers the slice
 a request beat, a returned sector, a register access or ``flush_req``, and in
-the cycle before. The slice clock gate opens on ``clk_wake``, on the slice's
-own busy flag (anything held in the slice but clean size-cache lines), on
-BIST, and while ``rst_n`` is low.
+the cycle before. The slice clock gate opens on ``clk_wake`` of the cycle
+before (held in a flop on the free clock, so that the gate's enable has a
+whole cycle from a register beside it), on the slice's own busy flag
+(anything held in the slice but clean size-cache lines), on BIST, and while
+``rst_n`` is low.
 
 Hit latency
 -----------
@@ -232,7 +234,7 @@ on M5 to M7 such a wire takes about 250 ps at SS, and a register adds about
 60 ps of clock to output and 20 ps of setup. We give the top 0.55 ns of each
 1.176 ns cycle on both sides of a slice port (input and output delay of
 0.55 ns), which leaves the slice 0.59 ns for the paths from ``ready`` inputs
-into its buffers and its ``clk_wake`` input into the root clock gate, and
+into its buffers and its ``clk_wake`` input into the buffers' entry gates, and
 the top 0.55 ns for the wire and its own logic.
 
 Top floorplan

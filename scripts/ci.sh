@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off's function groups, the slice through global placement, early constraint checks and the floorplan rules.
+# Landing checks: sign-off's function groups with coverage from RTL freeze, the slice through global placement, early constraint checks and the floorplan rules.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,7 +29,7 @@ make --no-print-directory build/platform/lib.done > "$out/platform.log" 2>&1
 judge platform $?
 
 # FUNCTION GROUPS AND SLICE PLACEMENT, SIDE BY SIDE
-signoff run signoff/dsa_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top_function" > "$out/top_function.log" 2>&1 &
+signoff run signoff/dsa_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top_function" > "$out/top_function.log" 2>&1 &
 top_function=$!
 signoff run signoff/dsa_slice.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_slice_function" > "$out/slice_function.log" 2>&1 &
 slice_function=$!
@@ -50,7 +50,7 @@ judge top_synth $?
 # SLICE VIEWS FOR THE TOP
 # Written from the globally placed slice, so that the top's early check sees
 # the slice's pins and arcs.
-make --no-print-directory top-views SLICE_ABSTRACT_DB=build/slice/5_1_global_place.odb > "$out/slice_views.log" 2>&1
+make --no-print-directory top-views SLICE_ABSTRACT_DB=build/slice/5_1_global_place.odb SLICE_ABSTRACT_SPEF= SLICE_CLOCK_TREE=0 > "$out/slice_views.log" 2>&1
 judge slice_views $?
 
 # EARLY CONSTRAINT CHECKS ON EVERY LEVEL

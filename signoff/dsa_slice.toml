@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/slice/1_synth.v"
-odb = "build/slice/6_final.odb"
-gds = "build/slice/6_final.gds"
+odb = "build/slice/9_final.odb"
+gds = "build/slice/9_final.gds"
 
 # MODES
 [[mode]]

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+odb = "build/top/9_final.odb"
+gds = "build/top/9_final.gds"
 
 # MODES
 [[mode]]
@@ -32,7 +32,7 @@ model = ["rtl/models/fakeram7_64x256.v"]
 [[macro]]
 name = "dsa_slice"
 lef = "build/top/views/dsa_slice.lef"
-gds = "build/slice/6_final.gds"
+gds = "build/slice/9_final.gds"
 lib = { slow = "build/top/views/dsa_slice_slow.lib", fast = "build/top/views/dsa_slice_fast.lib", typical = "build/top/views/dsa_slice_typical.lib" }
 
 # SCAN

@@ -4,14 +4,9 @@ set parameters [dict create]
 set clock_period_ps 1176
 set out_dir $::env(BUILD_DIR)
 
-# The slices are hardened, so synthesis sees them as a cell of their slow view.
-# Before the slice has views, as in the landing checks, its RTL ports stand in.
-if {[info exists ::env(SLICE_BOX_RTL)]} {
-  set blackbox_libs {}
-  yosys -import
-  read_verilog -lib -sv $::env(SLICE_BOX_RTL)
-} else {
-  set blackbox_libs [list $::env(VIEWS_DIR)/dsa_slice_slow.lib]
-}
+# The slices are hardened, so synthesis sees each as a box of its RTL ports.
+set blackbox_libs {}
+yosys -import
+read_verilog -lib -sv $::env(SLICE_BOX_RTL)
 
 source flow/common/synth.tcl

@@ -10,36 +10,41 @@ TOP_SDC := constraints/dsa_top.func.sdc
 TOP_ENV := BUILD_DIR=$(T) VIEWS_DIR=$(TOP_VIEWS)
 TOP_OPENROAD_COMMON := $(OPENROAD_COMMON) flow/top/slice_views.tcl
 
-.PHONY: top-synth-early top-views top-synth top-floorplan top-pdn top-scan top-global-place top-place clean-top
+.PHONY: top-synth-early top-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-grt top-route top-final clean-top
 
 # SLICE VIEWS
-# The abstract and the timing views come from the placed slice until the
-# routed one exists. CLOCK_TREE tells the view script whether the database
-# holds a clock tree, and SLICE_SPEF names extracted parasitics, if any.
-SLICE_ABSTRACT_DB ?= $(SLICE_BUILD)/5_place.odb
-SLICE_ABSTRACT_SPEF ?=
-SLICE_CLOCK_TREE ?= 0
+# The abstract and the timing views come from the routed slice and its
+# extracted parasitics. CLOCK_TREE tells the view script whether the database
+# holds a clock tree, and SLICE_ABSTRACT_SPEF names extracted parasitics, if any, so
+# that the landing checks can write views from a placed slice.
+SLICE_ABSTRACT_DB ?= $(SLICE_BUILD)/9_final.odb
+SLICE_ABSTRACT_SPEF ?= $(SLICE_BUILD)/9_final.spef
+SLICE_CLOCK_TREE ?= 1
 TOP_VIEW_FILES := $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS)/dsa_slice_slow.lib $(TOP_VIEWS)/dsa_slice_fast.lib $(TOP_VIEWS)/dsa_slice_typical.lib
-VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS) SLICE_DB=$(SLICE_ABSTRACT_DB) SLICE_SPEF=$(SLICE_ABSTRACT_SPEF) CLOCK_TREE=$(SLICE_CLOCK_TREE)
+VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS) VIEW_NAME=dsa_slice VIEW_DB=$(SLICE_ABSTRACT_DB) VIEW_SPEF=$(SLICE_ABSTRACT_SPEF) VIEW_SDC=$(SLICE_SDC) CLOCK_TREE=$(SLICE_CLOCK_TREE)
 
-$(TOP_VIEWS)/views.hash: $(SLICE_ABSTRACT_DB) $(SLICE_ABSTRACT_SPEF) flow/top/views.tcl $(SLICE_SDC) flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash FORCE
+$(TOP_VIEWS)/views.hash: $(SLICE_ABSTRACT_DB) $(SLICE_ABSTRACT_SPEF) flow/common/views.tcl $(SLICE_SDC) flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash FORCE
+	@mkdir -p $(TOP_VIEWS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) <(echo $(SLICE_CLOCK_TREE))
 
 # One session a corner, so that each view keeps its own clock-to-output.
 $(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.hash
-	CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_slow.log
-	CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_fast.log
-	CORNER=typical $(VIEW_ENV) $(OPENROAD) flow/top/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_typical.log
+	CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_slow.log
+	CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_fast.log
+	CORNER=typical $(VIEW_ENV) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_typical.log
 	touch $@
 
 $(TOP_VIEW_FILES): $(TOP_VIEWS)/views.done ;
 
 # STAGES
-$(T)/1_synth.hash: flow/top/1_synth.tcl flow/common/synth.tcl flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash $(TOP_RTL) $(TOP_VIEWS)/dsa_slice_slow.lib FORCE | $(PLATFORM_COPY)/lib.done
+# Synthesis sees each slice as a box of its RTL ports, so it does not wait
+# for the slice's views.
+$(T)/1_synth.hash: flow/top/1_synth.tcl flow/common/synth.tcl flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash $(TOP_RTL) rtl/slice/dsa_slice.v FORCE | $(PLATFORM_COPY)/lib.done
+	@mkdir -p $(T)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/1_synth.v: $(T)/1_synth.hash
-	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(T)/1_synth.log -c flow/top/1_synth.tcl
+	$(TOP_ENV) SLICE_BOX_RTL=rtl/slice/dsa_slice.v RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(T)/1_synth.log -c flow/top/1_synth.tcl
 
 $(T)/2_floorplan.hash: $(T)/1_synth.v flow/top/2_floorplan.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -71,6 +76,35 @@ $(T)/5_place.hash: $(T)/5_1_global_place.odb flow/top/5_place.tcl $(TOP_SDC) $(T
 $(T)/5_place.odb: $(T)/5_place.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/5_place.tcl 2>&1 | tee $(T)/5_place.log
 
+$(T)/6_cts.hash: $(T)/5_place.odb flow/top/6_cts.tcl flow/common/sram_clock.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/6_cts.odb: $(T)/6_cts.hash
+	$(TOP_ENV) $(OPENROAD) flow/top/6_cts.tcl 2>&1 | tee $(T)/6_cts.log
+
+$(T)/7_grt.hash: $(T)/6_cts.odb flow/top/7_grt.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/7_grt.odb: $(T)/7_grt.hash
+	$(TOP_ENV) $(OPENROAD) flow/top/7_grt.tcl 2>&1 | tee $(T)/7_grt.log
+
+$(T)/8_route.hash: $(T)/7_grt.odb flow/top/8_route.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/8_route.odb: $(T)/8_route.hash
+	$(TOP_ENV) $(OPENROAD) flow/top/8_route.tcl 2>&1 | tee $(T)/8_route.log
+
+# The slice's layout goes into the top's GDS, read after the kit's cells.
+$(T)/9_final.hash: $(T)/8_route.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/9_final.odb: $(T)/9_final.hash
+	$(TOP_ENV) $(OPENROAD) flow/top/9_final.tcl 2>&1 | tee $(T)/9_final.log
+	$(PYTHON_EXE) flow/common/gds_merge.py dsa_top $(T)/9_final.def $(T)/9_final.gds $(GDS_MERGE_ARGS) --lef $(CELL_LEFS) $(TOP_VIEWS)/dsa_slice.lef \
+	  --gds $(CELL_GDS) $(SLICE_BUILD)/9_final.gds 2>&1 | tee $(T)/9_final_gds.log
+
+$(T)/9_final.gds $(T)/9_final.v $(T)/9_final.spef: $(T)/9_final.odb ;
+
 top-views: $(TOP_VIEWS)/views.done
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
@@ -78,6 +112,10 @@ top-pdn: $(T)/3_pdn.odb
 top-scan: $(T)/4_scan.odb
 top-global-place: $(T)/5_1_global_place.odb
 top-place: $(T)/5_place.odb
+top-cts: $(T)/6_cts.odb
+top-grt: $(T)/7_grt.odb
+top-route: $(T)/8_route.odb
+top-final: $(T)/9_final.odb
 
 # PICTURE
 # Drawn from the placed database: slices and SRAMs in grey, flops coloured by

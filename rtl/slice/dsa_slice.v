@@ -52,17 +52,25 @@ module dsa_slice #(
   assign scan_out = 16'd0;
 
   // SLICE CLOCK GATE
-  // The enable takes only registered terms. A BIST start arrives on the
-  // register bus, whose cycle clk_wake already covers, so the decoded start
-  // stays out of the enable and off the gate's short setup path.
+  // The enable takes only terms registered in the slice. clk_wake is taken
+  // through a flop on the free clock, because the gate is clocked at the
+  // slice pin, well ahead of the registers that the port budget counts from.
+  // The top raises clk_wake in the cycle before every offer, so the held copy
+  // covers the offer's cycle. A BIST start arrives on the register bus, whose
+  // cycle clk_wake already covers, so the decoded start stays out of the
+  // enable too.
   wire gclk;
   wire busy;
   wire bist_hold;
   wire bist_active;
+  reg  wake_held;
+
+  always @(posedge clk)
+    wake_held <= clk_wake;
 
   dsa_clock_gate u_slice_gate (
     .clk         (clk),
-    .enable      (clk_wake | busy | bist_active | ~rst_n),
+    .enable      (wake_held | busy | bist_active | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );

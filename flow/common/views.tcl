@@ -1,0 +1,85 @@
+source flow/common/platform.tcl
+
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+set name $::env(VIEW_NAME)
+
+# DATABASE AT ONE CORNER
+# One corner a session, because with several loaded every view takes the slow
+# clock-to-output. A level that holds hardened slices reads their view of the
+# same corner.
+read_db $::env(VIEW_DB)
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+if {[info exists ::env(SLICE_VIEWS_DIR)]} {
+  read_liberty $::env(SLICE_VIEWS_DIR)/dsa_slice_$corner.lib
+}
+
+# PARASITICS
+# Read before the constraints, which measure the tree's mean arrival.
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS WITHOUT DRIVERS
+# The clock port's driving cell would be counted into every arc of the model,
+# so the level's own SDC is read without its set_driving_cell lines.
+set ::clock_tree_built $::env(CLOCK_TREE)
+set sdc_file [open $::env(VIEW_SDC)]
+set sdc_lines {}
+set dropped 0
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
+  }
+  lappend sdc_lines $line
+}
+close $sdc_file
+if {$dropped == 0} {
+  error "views: $::env(VIEW_SDC) has no set_driving_cell line to drop, so its layout has changed"
+}
+eval [join $sdc_lines "\n"]
+
+# The next level applies its own 5% derates and its uncertainty to this one,
+# so the view is written without them. The SRAMs keep only the part of their
+# 10% derate that lies beyond that 5%.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay [get_lib_cells -quiet */fakeram*]
+set_timing_derate -late [expr {1.10 / 1.05}] -cell_delay [get_lib_cells -quiet */fakeram*]
+set_clock_uncertainty 0 [all_clocks]
+
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+set lib_file $views_dir/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $lib_file
+
+# Without a tree, the model's clock-tree arcs measure one unbuffered net to
+# every flop (several ns), so they are removed and the slice's clock pin is
+# taken as ideal, like the top's clock before its own tree.
+if {!$::env(CLOCK_TREE)} {
+  set lib_channel [open $lib_file]
+  set lib_text [read $lib_channel]
+  close $lib_channel
+  set tree_arc {\n\s*timing\(\) \{[^{}]*timing_type : (?:min|max)_clock_tree_path;(?:[^{}]*\{[^{}]*\})*[^{}]*\}}
+  set removed [regsub -all $tree_arc $lib_text {} lib_text]
+  if {$removed != 2} {
+    error "views: found $removed clock-tree arcs in $lib_file, expected 2"
+  }
+  set lib_channel [open $lib_file w]
+  puts -nonewline $lib_channel $lib_text
+  close $lib_channel
+}
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$name.lef
+}

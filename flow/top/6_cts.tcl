@@ -1,0 +1,88 @@
+source flow/common/openroad.tcl
+source flow/top/slice_views.tcl
+set_thread_count 6
+set build $::env(BUILD_DIR)
+read_db $build/5_place.odb
+read_sdc constraints/dsa_top.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SRAM CLOCK PINS
+# The return-buffer SRAMs hang on the core clock's root net.
+source flow/common/sram_clock.tcl
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins [detach_sram_clocks $block $clock_net clk]
+
+# TREES
+# The core clock enters at the south centre. The slices' clock pins are
+# sinks whose timing views carry each slice's own insertion delay, so the
+# builder balances the top's registers against the slices' registers.
+set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# SRAMS ON THE REGISTER TREE
+attach_sram_clocks $block $sram_pins $clock_net $clock_buffer
+detailed_placement
+
+# PORT BUDGETS ON THE BUILT TREE
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/dsa_top.func.sdc
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report $build/6_cts_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -setup -scenes slow -digits 1 >> $report
+report_clock_skew -hold -scenes fast -digits 1 >> $report
+report_clock_latency -scenes slow -digits 1 >> $report
+report_clock_latency -scenes fast -digits 1 >> $report
+foreach pin [get_pins u_slice*/clk] {
+  report_checks -path_delay max -through $pin -scenes slow -format full_clock_expanded -digits 1 >> $report
+}
+
+set clock_slew 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  incr cells
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set summary [open $build/6_cts.rpt w]
+puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $summary "clock_pin_slew_ps [format %.1f $clock_slew]"
+puts $summary "cells $cells"
+puts $summary "cell_area_um2 [format %.1f $cell_area]"
+close $summary
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/6_cts.odb
