@@ -283,12 +283,37 @@ the bumps to the slices' M6 pins and the band's cells), 2.35% in all. The
 bumps are 50 um apart over the whole die, alternating VDD and VSS, and are
 the only sources in the top's analysis.
 
+The bump array is generated from the top's grid (``scripts/bumps.tcl``).
+Its columns stand on the centres of VDD and VSS strap pairs of M9, every
+second pair at the 25 um strap pitch, so that every bump lands on straps of
+both nets and feeds its own. Each bump is taken as a 16 um landing pad, fed
+into its net's M9 strap at five points 4 um apart. On the 600 x 334 um die
+that gives 36 VDD and 36 VSS bumps in 12 columns and 6 rows.
+
 The top's analysis must carry the slices' current. Each slice instance is
 loaded with its own peak-workload power, measured by the slice's sign-off
 run and spread over its M6 supply pins, and the top run is not accepted if
 any slice instance carries no load. The SRAMs count at the specification's
 figures (1.2 mW a 128x64, 2.5 mW a 64x256, 2.0 mW a 256x128) and their kit
 views' own power groups are left out, so that no SRAM counts twice.
+
+Power grid
+----------
+
+In the slice, M1 and M2 rails follow the rows and reach M5 by stacked vias.
+M5 and M6 straps run in VDD and VSS pairs at 10.8 um, twice the kit's usual
+pitch, so that the pack and unpack networks keep nine tenths of their M5
+and M6 tracks. The M6 straps are the slice's supply pins. Each SRAM takes
+the M5 straps on its M4 rails. At the top the band repeats that grid, M7
+straps at 10.8 um cross the whole die and land on the slices' M6 pins, and
+M8 and M9 straps of 1.6 um at 25 um carry the current from the bumps. The
+cut pitches of the M6 to M7 and M8 to M9 vias are widened, because the
+kit's default arrays break the cut spacing rules.
+
+Every gap left in the rows after routing is filled with decap cells where
+they fit and filler elsewhere. With the slice at about half utilization,
+that puts decap beside every switching region, rather than in budgets
+allocated region by region.
 
 Sizing
 ------

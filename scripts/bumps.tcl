@@ -39,8 +39,9 @@ foreach vdd [dict get $straps VDD] {
   lassign $vdd vdd_left vdd_right
   foreach vss [dict get $straps VSS] {
     lassign $vss vss_left vss_right
-    if {$vss_left > $vdd_right && $vss_left - $vdd_right < 4.0} {
-      lappend pair_centres [expr {($vdd_left + $vss_right) / 2.0}]
+    set gap [expr {max($vss_left - $vdd_right, $vdd_left - $vss_right)}]
+    if {$gap > 0 && $gap < 4.0} {
+      lappend pair_centres [expr {(min($vdd_left, $vss_left) + max($vdd_right, $vss_right)) / 2.0}]
     }
   }
 }

@@ -1,4 +1,4 @@
-include = "signoff/dsa_top.limits.toml"
+include = ["signoff/dsa_top.limits.toml", "signoff/dsa_top.bumps.toml"]
 design = "designs/dsa_top.json"
 patience = 6
 

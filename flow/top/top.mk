@@ -105,6 +105,11 @@ $(T)/9_final.odb: $(T)/9_final.hash
 
 $(T)/9_final.gds $(T)/9_final.v $(T)/9_final.spef: $(T)/9_final.odb ;
 
+# IR SOURCES
+# The bump array for the top's IR run, from the M9 straps of its grid.
+signoff/dsa_top.bumps.toml: $(T)/3_pdn.odb scripts/bumps.tcl
+	BUMP_DB=$(T)/3_pdn.odb BUMP_TOML=$@ $(OPENROAD) scripts/bumps.tcl 2>&1 | tee $(T)/bumps.log
+
 top-views: $(TOP_VIEWS)/views.done
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
@@ -139,3 +144,31 @@ $(TOP_EARLY)/1_synth.v: $(TOP_EARLY)/1_synth.hash
 	BUILD_DIR=$(TOP_EARLY) SLICE_BOX_RTL=rtl/slice/dsa_slice.v RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(TOP_EARLY)/1_synth.log -c flow/top/1_synth.tcl
 
 top-synth-early: $(TOP_EARLY)/1_synth.v
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, Liberty at every corner (one session a corner),
+# netlist, parasitics and constraints, gathered under build/handoff.
+HANDOFF := build/handoff
+TOP_HANDOFF_ENV := VIEWS_DIR=$(HANDOFF)/dsa_top VIEW_NAME=dsa_top VIEW_DB=$(T)/9_final.odb VIEW_SPEF=$(T)/9_final.spef \
+  VIEW_SDC=$(TOP_SDC) CLOCK_TREE=1 SLICE_VIEWS_DIR=$(TOP_VIEWS)
+
+$(HANDOFF)/dsa_top/views.done: $(T)/9_final.odb flow/common/views.tcl $(TOP_VIEW_FILES)
+	mkdir -p $(HANDOFF)/dsa_top
+	CORNER=slow $(TOP_HANDOFF_ENV) $(OPENROAD) flow/common/views.tcl > $(HANDOFF)/dsa_top/views_slow.log 2>&1
+	CORNER=fast $(TOP_HANDOFF_ENV) $(OPENROAD) flow/common/views.tcl > $(HANDOFF)/dsa_top/views_fast.log 2>&1
+	CORNER=typical $(TOP_HANDOFF_ENV) $(OPENROAD) flow/common/views.tcl > $(HANDOFF)/dsa_top/views_typical.log 2>&1
+	touch $@
+
+handoff: $(HANDOFF)/dsa_top/views.done $(SLICE_BUILD)/9_final.odb
+	mkdir -p $(HANDOFF)/dsa_slice
+	cp $(TOP_VIEW_FILES) $(HANDOFF)/dsa_slice/
+	for level in slice top; do \
+	  name=dsa_$$level; \
+	  cp build/$$level/9_final.gds $(HANDOFF)/$$name/$$name.gds; \
+	  cp build/$$level/9_final.v $(HANDOFF)/$$name/$$name.v; \
+	  cp build/$$level/9_final.spef $(HANDOFF)/$$name/$$name.spef; \
+	  cp constraints/$$name.func.sdc constraints/$$name.shift.sdc $(HANDOFF)/$$name/; \
+	done
+	ls -l $(HANDOFF)/dsa_slice $(HANDOFF)/dsa_top
+
+.PHONY: handoff

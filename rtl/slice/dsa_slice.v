@@ -52,25 +52,29 @@ module dsa_slice #(
   assign scan_out = 16'd0;
 
   // SLICE CLOCK GATE
-  // The enable takes only terms registered in the slice. clk_wake is taken
-  // through a flop on the free clock, because the gate is clocked at the
-  // slice pin, well ahead of the registers that the port budget counts from.
-  // The top raises clk_wake in the cycle before every offer, so the held copy
-  // covers the offer's cycle. A BIST start arrives on the register bus, whose
-  // cycle clk_wake already covers, so the decoded start stays out of the
-  // enable too.
+  // The enable takes only terms registered in the slice. clk_wake and rst_n
+  // are taken through flops on the free clock, because the gate is clocked
+  // at the slice pin, well ahead of the registers that the port budgets
+  // count from. The top raises clk_wake in the cycle before every offer, so
+  // the held copy covers the offer's cycle, and a reset lasts long enough
+  // that missing its first edge loses nothing. A BIST start arrives on the
+  // register bus, whose cycle clk_wake already covers, so the decoded start
+  // stays out of the enable too.
   wire gclk;
   wire busy;
   wire bist_hold;
   wire bist_active;
   reg  wake_held;
+  reg  reset_held;
 
-  always @(posedge clk)
-    wake_held <= clk_wake;
+  always @(posedge clk) begin
+    wake_held  <= clk_wake;
+    reset_held <= ~rst_n;
+  end
 
   dsa_clock_gate u_slice_gate (
     .clk         (clk),
-    .enable      (wake_held | busy | bist_active | ~rst_n),
+    .enable      (wake_held | busy | bist_active | reset_held),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
