@@ -8,7 +8,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
 STAMP := flow/common/stamp.sh
 
-.PHONY: all slice-place ci-slice-place ci model bench clean-slice FORCE
+.PHONY: all slice-place ci-slice-place ci model bench signoff clean-slice FORCE
 all: slice-place
 
 FORCE:
@@ -179,6 +179,12 @@ model:
 # placement with the flow's own checks, and sign-off's early constraint checks.
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Both levels to GDS and hand-off views, sign-off at each level, and the
+# project's own checks, summed up in build/signoff_all/summary.txt.
+signoff:
+	scripts/signoff_all.sh
 
 bench:
 	tb/run_bench.sh

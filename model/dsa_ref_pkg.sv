@@ -147,7 +147,7 @@ package dsa_ref_pkg;
         tile.pixel[i] = stream.word[i];
       return tile;
     end
-    width  = int'(stream.word[0][7:0]);
+    width  = int'(stream.word[0][4:0]);
     anchor = {stream.word[1][7:0], stream.word[0][31:8]};
     tile.pixel[0] = anchor;
     for (int i = 1; i < 64; i++) begin
@@ -236,8 +236,12 @@ package dsa_ref_pkg;
   class l2_memory;
     sector_t sectors [address_t];
 
+    // A missing key is never indexed, because the simulator then inserts an
+    // element whose value follows its random-start setting.
     function sector_t read(address_t address);
-      return sectors.exists(address) ? sectors[address] : '0;
+      if (sectors.exists(address))
+        return sectors[address];
+      return '0;
     endfunction
 
     function void write(address_t address, sector_t data, row_mask_t mask);

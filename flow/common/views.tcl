@@ -80,6 +80,39 @@ if {!$::env(CLOCK_TREE)} {
   puts -nonewline $lib_channel $lib_text
   close $lib_channel
 }
+
+# With a tree, the model's clock-tree arcs give the earliest and latest
+# clock pin, an SRAM's among them, and the next level's tree builder
+# balances its registers against the latest. The port budgets count from the
+# registers' mean arrival, so both arcs are set to that mean.
+if {$::env(CLOCK_TREE)} {
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [[$pin instance] cell]
+    if {[string match fakeram* [get_name $cell]] || [string match ICG* [get_name $cell]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "views: no register clock pin with an arrival"
+  }
+  set mean [format %.3f [expr {$total / $count}]]
+  set lib_channel [open $lib_file]
+  set lib_text [read $lib_channel]
+  close $lib_channel
+  set tree_arc {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
+  set changed [regsub -all $tree_arc $lib_text "\\1$mean\\2$mean" lib_text]
+  if {$changed != 2} {
+    error "views: found $changed clock-tree arcs in $lib_file, expected 2"
+  }
+  set lib_channel [open $lib_file w]
+  puts -nonewline $lib_channel $lib_text
+  close $lib_channel
+  puts "views: clock-tree arcs set to the mean register arrival, $mean ps over $count registers"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$name.lef
 }
