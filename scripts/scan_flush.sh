@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan flush of every chain of the placed slice: netlist from the database, kit cell models, Verilator.
+# Scan flush of every chain of the placed slice: netlist from the database, kit cell models, Icarus.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -46,6 +46,15 @@ judge vt_share_top $?
 scripts/scan_flush.sh build/slice/9_final.odb build/slice/5_1_global_place.log > "$out/scan_slice.log" 2>&1
 judge scan_flush_slice $?
 
+scripts/scan_flush_top.sh build/top/9_final.odb build/slice/9_final.odb > "$out/scan_top.log" 2>&1
+judge scan_flush_top $?
+scripts/flat_timing.sh --top-signoff build/signoff/dsa_top --slice-signoff build/signoff/dsa_slice > "$out/flat_timing.log" 2>&1
+judge flat_timing $?
+python3 scripts/ir_total.py build/signoff/dsa_slice/report.json build/signoff/dsa_top/report.json > "$out/ir_total.log" 2>&1
+judge ir_total $?
+scripts/idle_power.sh > "$out/idle_power.log" 2>&1
+judge idle_power $?
+
 grep -h "SIGNOFF" "$out"/signoff_*.log | tee -a "$summary"
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
