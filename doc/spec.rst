@@ -106,6 +106,10 @@ sender holds a beat until it is taken. The local tile index of slice ``s``
 is ``t[23:2]`` of the global index ``t``, so the tile's first sector is
 ``cfg_tile_base + 32 l``.
 
+The slice registers ``rst_n`` on entry and resets its units from that
+flop, so it leaves reset one cycle after the pin rises, with its ready
+outputs at 0 until then.
+
 The top holds ``clk_wake`` at 1 in every cycle in which it offers the slice
 a request beat, a returned sector, a register access or ``flush_req``, and in
 the cycle before. The slice clock gate opens on ``clk_wake`` of the cycle

@@ -15,8 +15,8 @@ read_sdc constraints/dsa_slice.func.sdc
 # Signals stay on M2 to M6, under the top's M7 straps, with the guides of the
 # global route. The kit's technology LEF has no antenna rules, so antennas are
 # only checked.
+set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route -output_drc $build/8_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M6 \
   -droute_end_iter 64 -or_seed 1 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build/8_route_antennas.rpt
 

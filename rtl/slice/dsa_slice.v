@@ -51,30 +51,36 @@ module dsa_slice #(
   // The flow stitches the chains after placement.
   assign scan_out = 16'd0;
 
+  // RESET
+  // The reset is registered on entry like the other inputs, so that the
+  // clock-gate enables and synchronous resets of every unit start from one
+  // flop on the free clock. The slice stays in reset one cycle longer than
+  // the pin, while its ready outputs, reset to 0, refuse every beat.
+  reg core_reset_n;
+
+  always @(posedge clk)
+    core_reset_n <= rst_n;
+
   // SLICE CLOCK GATE
-  // The enable takes only terms registered in the slice. clk_wake and rst_n
-  // are taken through flops on the free clock, because the gate is clocked
-  // at the slice pin, well ahead of the registers that the port budgets
-  // count from. The top raises clk_wake in the cycle before every offer, so
-  // the held copy covers the offer's cycle, and a reset lasts long enough
-  // that missing its first edge loses nothing. A BIST start arrives on the
-  // register bus, whose cycle clk_wake already covers, so the decoded start
-  // stays out of the enable too.
+  // The enable takes only terms registered in the slice. clk_wake is taken
+  // through a flop on the free clock too, because the gate is clocked at the
+  // slice pin, well ahead of the registers that the port budgets count from.
+  // The top raises clk_wake in the cycle before every offer, so the held copy
+  // covers the offer's cycle. A BIST start arrives on the register bus, whose
+  // cycle clk_wake already covers, so the decoded start stays out of the
+  // enable too.
   wire gclk;
   wire busy;
   wire bist_hold;
   wire bist_active;
   reg  wake_held;
-  reg  reset_held;
 
-  always @(posedge clk) begin
-    wake_held  <= clk_wake;
-    reset_held <= ~rst_n;
-  end
+  always @(posedge clk)
+    wake_held <= clk_wake;
 
   dsa_clock_gate u_slice_gate (
     .clk         (clk),
-    .enable      (wake_held | busy | bist_active | reset_held),
+    .enable      (wake_held | busy | bist_active | ~core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
@@ -92,7 +98,7 @@ module dsa_slice #(
   end
 
   always @(posedge gclk) begin
-    if (!rst_n)
+    if (!core_reset_n)
       flush_request <= 1'b0;
     else
       flush_request <= flush_req;
@@ -114,7 +120,7 @@ module dsa_slice #(
     .LANES (LANES)
   ) u_input (
     .clk        (gclk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .wake       (clk_wake),
     .hold       (bist_hold),
@@ -163,7 +169,7 @@ module dsa_slice #(
     .ENTRIES (12)
   ) u_hazard (
     .clk          (gclk),
-    .rst_n        (rst_n),
+    .rst_n        (core_reset_n),
     .match_tile   (head_tile),
     .match        (hazard_match),
     .pinned       (hazard_pinned),
@@ -216,7 +222,7 @@ module dsa_slice #(
 
   dsa_size_cache u_cache (
     .clk            (gclk),
-    .rst_n          (rst_n),
+    .rst_n          (core_reset_n),
     .lookup_request (request_valid && !bist_active),
     .head_tile      (head_tile),
     .hazard_match   (hazard_match),
@@ -293,7 +299,7 @@ module dsa_slice #(
     .LANES (LANES)
   ) u_dispatch (
     .clk               (gclk),
-    .rst_n             (rst_n),
+    .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_data         (head_data),
@@ -362,7 +368,7 @@ module dsa_slice #(
 
   dsa_merge u_merge (
     .clk        (gclk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .free_valid (slot_free),
     .free_index (slot_index),
@@ -399,7 +405,7 @@ module dsa_slice #(
 
   dsa_l2_request u_l2_request (
     .clk           (gclk),
-    .rst_n         (rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .cfg_tile_base (tile_base),
     .cfg_size_base (size_base),
@@ -441,7 +447,7 @@ module dsa_slice #(
     .LANES (LANES)
   ) u_return (
     .clk             (gclk),
-    .rst_n           (rst_n),
+    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .cfg_clear_value (clear_value),
     .wake            (clk_wake),
@@ -477,7 +483,7 @@ module dsa_slice #(
 
   dsa_response_fifo u_response (
     .clk       (gclk),
-    .rst_n     (rst_n),
+    .rst_n     (core_reset_n),
     .scan_en   (scan_en),
     .push      (rsp_push),
     .push_data (rsp_row),
@@ -500,7 +506,7 @@ module dsa_slice #(
   assign walk_enable = flush_request && requests_idle && !bist_active;
 
   always @(posedge gclk) begin
-    if (!rst_n)
+    if (!core_reset_n)
       flush_done <= 1'b0;
     else
       flush_done <= flush_request && requests_idle && !dirty_any && !bist_active;
@@ -517,7 +523,7 @@ module dsa_slice #(
 
   dsa_slice_bist u_bist (
     .clk           (gclk),
-    .rst_n         (rst_n),
+    .rst_n         (core_reset_n),
     .start_request (bist_start),
     .slice_idle    (requests_idle && !dirty_any && !flush_request),
     .hold          (bist_hold),
@@ -546,7 +552,7 @@ module dsa_slice #(
   // REGISTERS
   dsa_slice_regs u_regs (
     .clk            (gclk),
-    .rst_n          (rst_n),
+    .rst_n          (core_reset_n),
     .rb_sel         (rb_sel),
     .rb_write       (rb_write),
     .rb_addr        (rb_addr),
