@@ -107,8 +107,18 @@ $(B)/8_route.hash: $(B)/7_grt.odb flow/slice/8_route.tcl $(SLICE_SDC) $(OPENROAD
 $(B)/8_route.odb: $(B)/8_route.hash
 	$(SLICE_ENV) $(OPENROAD) flow/slice/8_route.tcl 2>&1 | tee $(B)/8_route.log
 
+# ECO
+# The last setup and hold misses are repaired on the routed database, with
+# parasitics extracted in a session of their own.
+$(B)/8_eco.hash: $(B)/8_route.odb flow/common/eco.tcl flow/common/extract.tcl $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(B)/8_eco.odb: $(B)/8_eco.hash
+	EXTRACT_DB=$(B)/8_route.odb EXTRACT_SPEF=$(B)/8_route.spef $(OPENROAD) flow/common/extract.tcl > $(B)/8_route_extract.log 2>&1
+	$(SLICE_ENV) TOP_LAYER=M6 ECO_SDC=$(SLICE_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(B)/8_eco.log
+
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
-$(B)/9_final.hash: $(B)/8_route.odb flow/slice/9_final.tcl flow/common/gds_merge.py $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
+$(B)/9_final.hash: $(B)/8_eco.odb flow/slice/9_final.tcl flow/common/gds_merge.py $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(B)/9_final.odb: $(B)/9_final.hash
@@ -121,9 +131,10 @@ $(B)/9_final.gds $(B)/9_final.v $(B)/9_final.spef: $(B)/9_final.odb ;
 slice-cts: $(B)/6_cts.odb
 slice-grt: $(B)/7_grt.odb
 slice-route: $(B)/8_route.odb
+slice-eco: $(B)/8_eco.odb
 slice-final: $(B)/9_final.odb
 
-.PHONY: slice-cts slice-grt slice-route slice-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final
 
 # CI
 # Through global placement, then the flow's own checks on that database. The

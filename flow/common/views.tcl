@@ -24,7 +24,12 @@ if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
   source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  set_wire_rc -clock -layer M5
+  if {[info exists ::env(VIEW_ESTIMATE)] && $::env(VIEW_ESTIMATE) eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # CONSTRAINTS WITHOUT DRIVERS

@@ -1,6 +1,6 @@
 source flow/common/openroad.tcl
 set build $::env(BUILD_DIR)
-read_db $build/8_route.odb
+read_db $build/8_eco.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 

@@ -5,36 +5,58 @@
 TOP_BUILD ?= build/top
 T := $(TOP_BUILD)
 TOP_VIEWS := $(T)/views
+TOP_VIEWS_EARLY := $(T)/views_early
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
 TOP_SDC := constraints/dsa_top.func.sdc
-TOP_ENV := BUILD_DIR=$(T) VIEWS_DIR=$(TOP_VIEWS)
+TOP_ENV := BUILD_DIR=$(T) VIEWS_DIR=$(TOP_VIEWS_EARLY)
+TOP_FINAL_ENV := BUILD_DIR=$(T) VIEWS_DIR=$(TOP_VIEWS)
 TOP_OPENROAD_COMMON := $(OPENROAD_COMMON) flow/top/slice_views.tcl
 
-.PHONY: top-synth-early top-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-grt top-route top-final clean-top
+.PHONY: top-synth-early top-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-grt top-route top-eco top-final clean-top
 
 # SLICE VIEWS
-# The abstract and the timing views come from the routed slice and its
-# extracted parasitics. CLOCK_TREE tells the view script whether the database
-# holds a clock tree, and SLICE_ABSTRACT_SPEF names extracted parasitics, if any, so
-# that the landing checks can write views from a placed slice.
+# The top is laid out on early views of the slice, written from its global
+# route with estimated parasitics, so that it need not wait for the slice's
+# detailed route. The top's ECO and final timing read the final views,
+# written from the routed slice and its extracted parasitics; their abstract
+# must equal the early one. CLOCK_TREE tells the view script whether the
+# database holds a clock tree. The landing checks write the final views from
+# a placed slice instead.
+SLICE_EARLY_DB ?= $(SLICE_BUILD)/7_grt.odb
 SLICE_ABSTRACT_DB ?= $(SLICE_BUILD)/9_final.odb
 SLICE_ABSTRACT_SPEF ?= $(SLICE_BUILD)/9_final.spef
 SLICE_CLOCK_TREE ?= 1
 TOP_VIEW_FILES := $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS)/dsa_slice_slow.lib $(TOP_VIEWS)/dsa_slice_fast.lib $(TOP_VIEWS)/dsa_slice_typical.lib
+TOP_EARLY_VIEW_FILES := $(TOP_VIEWS_EARLY)/dsa_slice.lef $(TOP_VIEWS_EARLY)/dsa_slice_slow.lib $(TOP_VIEWS_EARLY)/dsa_slice_fast.lib $(TOP_VIEWS_EARLY)/dsa_slice_typical.lib
 VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS) VIEW_NAME=dsa_slice VIEW_DB=$(SLICE_ABSTRACT_DB) VIEW_SPEF=$(SLICE_ABSTRACT_SPEF) VIEW_SDC=$(SLICE_SDC) CLOCK_TREE=$(SLICE_CLOCK_TREE)
+EARLY_VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS_EARLY) VIEW_NAME=dsa_slice VIEW_DB=$(SLICE_EARLY_DB) VIEW_SPEF= VIEW_ESTIMATE=global_routing VIEW_SDC=$(SLICE_SDC) CLOCK_TREE=1
+
+# One session a corner, so that each view keeps its own clock-to-output.
+define write_views
+	CORNER=slow $(1) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(2)/views_slow.log
+	CORNER=fast $(1) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(2)/views_fast.log
+	CORNER=typical $(1) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(2)/views_typical.log
+endef
 
 $(TOP_VIEWS)/views.hash: $(SLICE_ABSTRACT_DB) $(SLICE_ABSTRACT_SPEF) flow/common/views.tcl $(SLICE_SDC) flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash FORCE
 	@mkdir -p $(TOP_VIEWS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) <(echo $(SLICE_CLOCK_TREE))
 
-# One session a corner, so that each view keeps its own clock-to-output.
 $(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.hash
-	CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_slow.log
-	CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_fast.log
-	CORNER=typical $(VIEW_ENV) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(TOP_VIEWS)/views_typical.log
+	$(call write_views,$(VIEW_ENV),$(TOP_VIEWS))
 	touch $@
 
 $(TOP_VIEW_FILES): $(TOP_VIEWS)/views.done ;
+
+$(TOP_VIEWS_EARLY)/views.hash: $(SLICE_EARLY_DB) flow/common/views.tcl $(SLICE_SDC) flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash FORCE
+	@mkdir -p $(TOP_VIEWS_EARLY)
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP_VIEWS_EARLY)/views.done: $(TOP_VIEWS_EARLY)/views.hash
+	$(call write_views,$(EARLY_VIEW_ENV),$(TOP_VIEWS_EARLY))
+	touch $@
+
+$(TOP_EARLY_VIEW_FILES): $(TOP_VIEWS_EARLY)/views.done ;
 
 # STAGES
 # Synthesis sees each slice as a box of its RTL ports, so it does not wait
@@ -46,7 +68,7 @@ $(T)/1_synth.hash: flow/top/1_synth.tcl flow/common/synth.tcl flow/common/platfo
 $(T)/1_synth.v: $(T)/1_synth.hash
 	$(TOP_ENV) SLICE_BOX_RTL=rtl/slice/dsa_slice.v RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(T)/1_synth.log -c flow/top/1_synth.tcl
 
-$(T)/2_floorplan.hash: $(T)/1_synth.v flow/top/2_floorplan.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) FORCE
+$(T)/2_floorplan.hash: $(T)/1_synth.v flow/top/2_floorplan.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_EARLY_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/2_floorplan.odb: $(T)/2_floorplan.hash
@@ -94,12 +116,20 @@ $(T)/8_route.hash: $(T)/7_grt.odb flow/top/8_route.tcl $(TOP_SDC) $(TOP_OPENROAD
 $(T)/8_route.odb: $(T)/8_route.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/8_route.tcl 2>&1 | tee $(T)/8_route.log
 
+$(T)/8_eco.hash: $(T)/8_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/8_eco.odb: $(T)/8_eco.hash
+	EXTRACT_DB=$(T)/8_route.odb EXTRACT_SPEF=$(T)/8_route.spef $(OPENROAD) flow/common/extract.tcl > $(T)/8_route_extract.log 2>&1
+	cmp $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS_EARLY)/dsa_slice.lef
+	$(TOP_FINAL_ENV) TOP_LAYER=M7 ECO_SDC=$(TOP_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(T)/8_eco.log
+
 # The slice's layout goes into the top's GDS, read after the kit's cells.
-$(T)/9_final.hash: $(T)/8_route.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/9_final.hash: $(T)/8_eco.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/9_final.odb: $(T)/9_final.hash
-	$(TOP_ENV) $(OPENROAD) flow/top/9_final.tcl 2>&1 | tee $(T)/9_final.log
+	$(TOP_FINAL_ENV) $(OPENROAD) flow/top/9_final.tcl 2>&1 | tee $(T)/9_final.log
 	$(PYTHON_EXE) flow/common/gds_merge.py dsa_top $(T)/9_final.def $(T)/9_final.gds $(GDS_MERGE_ARGS) --lef $(CELL_LEFS) $(TOP_VIEWS)/dsa_slice.lef \
 	  --gds $(CELL_GDS) $(SLICE_BUILD)/9_final.gds 2>&1 | tee $(T)/9_final_gds.log
 
@@ -111,6 +141,7 @@ signoff/dsa_top.bumps.toml: $(T)/3_pdn.odb scripts/bumps.tcl
 	BUMP_DB=$(T)/3_pdn.odb BUMP_TOML=$@ $(OPENROAD) scripts/bumps.tcl 2>&1 | tee $(T)/bumps.log
 
 top-views: $(TOP_VIEWS)/views.done
+top-views-early: $(TOP_VIEWS_EARLY)/views.done
 top-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
 top-pdn: $(T)/3_pdn.odb
@@ -120,6 +151,7 @@ top-place: $(T)/5_place.odb
 top-cts: $(T)/6_cts.odb
 top-grt: $(T)/7_grt.odb
 top-route: $(T)/8_route.odb
+top-eco: $(T)/8_eco.odb
 top-final: $(T)/9_final.odb
 
 # PICTURE
