@@ -27,11 +27,17 @@ slice 7    16 chains           placement    -40.5    -90.0    +4.0     0.10     
 slice 8a   16 chains           clock tree   -160.7   -160.7   +2.8     0.10      n/a   10,914 um2   `<slice_08_clock_tree.rst>`_
 slice 8b   16 chains           clock tree   -160.5   -160.5   +4.5     0.10      n/a   10,731 um2   `<slice_08_clock_tree.rst>`_
 slice 8b   16 chains           global route -157.6   -160.2   +5.8     0         n/a   10,760 um2   `<slice_08_clock_tree.rst>`_
+slice 9    split adders        placement    +0.3     0        +4.0     0.10      n/a   9,837 um2    `<slice_09_address_adders.rst>`_
+slice 9    split adders        clock tree   -22.7    -22.9    -0.7     0.10      n/a   10,777 um2   `<slice_09_address_adders.rst>`_
+slice 10   held clk_wake       clock tree   -56.3    -56.3    +3.8     0.10      n/a   10,748 um2   `<slice_10_reset_into_gates.rst>`_
+slice 11   held reset at gate  clock tree   -16.0    -34.2    +3.7     0.10      n/a   10,684 um2   `<slice_10_reset_into_gates.rst>`_
+slice 11   held reset at gate  global route -24.3    -91.8    +4.4     0         n/a   10,726 um2   `<slice_10_reset_into_gates.rst>`_
 top 1      pdn slice views     placement    -4,358   -1.0e7   -4,671   0.10      n/a   10,916 um2   `<top_01_slice_clock_arcs.rst>`_
 top 2      pdn slice views     placement    +0.1     0        +4.4     0.10      n/a   10,374 um2   `<top_02_placed.rst>`_
 top 3      pdn slice views     placement    -0.4     -0.4     +4.5     0.10      n/a   10,307 um2   `<top_02_placed.rst>`_
 top 4      placed slice views  scan stitch  n/a      n/a      n/a      0.10      n/a   n/a          `<top_04_sync_chain_end.rst>`_
 top 5      placed slice views  placement    0.0      0        +4.5     0.10      n/a   10,164 um2   `<top_05_placed_slice.rst>`_
+top 6      slice 9 tree views  clock tree   -359.1   n/a      -201.8   0.10      n/a   n/a          `<top_06_clock_tree_balance.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The layout picture ``dsa_slice_place.png`` shows slice run 6. It is made by

@@ -57,5 +57,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
 # POWER
+# The peak figure is the workload run's sustained window. The idle-power
+# check runs the same check with the idle run and its window instead.
+[vars]
+power_run = "workload"
+power_from = "window_start_ns"
+power_to = "window_end_ns"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -27,7 +27,14 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
 # SRAMS ON THE REGISTER TREE
-attach_sram_clocks $block $sram_pins $clock_net $clock_buffer
+# The builder splits the root into a tree for the clock gates and slices
+# and one for the registers (clk_regs). The SRAMs hang on the latter, since a
+# slice pin on the former would pass for a register leaf.
+set register_net [$block findNet clk_regs]
+if {$register_net eq "NULL"} {
+  error "the tree builder made no clk_regs net"
+}
+attach_sram_clocks $block $sram_pins $register_net $clock_buffer
 detailed_placement
 
 # PORT BUDGETS ON THE BUILT TREE
