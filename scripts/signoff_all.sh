@@ -31,9 +31,9 @@ judge build $?
 
 # SIGN-OFF
 # The slice first, since the top's levels check reads the slice's report.
-signoff run signoff/dsa_slice.toml -j 8 > "$out/signoff_slice.log" 2>&1
+signoff run signoff/dsa_slice.toml -j 8 --record > "$out/signoff_slice.log" 2>&1
 judge signoff_slice $?
-signoff run signoff/dsa_top.toml -j 8 > "$out/signoff_top.log" 2>&1
+signoff run signoff/dsa_top.toml -j 8 --record > "$out/signoff_top.log" 2>&1
 judge signoff_top $?
 
 # OWN CHECKS

@@ -56,6 +56,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
+# STRUCTURE
+# The slice's one writable register is SLICE_BIST, whose bit 0 starts the
+# BIST, so the upper write-data bits are never read.
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[1]", "rb_wdata[2]", "rb_wdata[3]", "rb_wdata[4]", "rb_wdata[5]", "rb_wdata[6]", "rb_wdata[7]", "rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "SLICE_BIST has one field, bit 0; the register bus is 32 bits wide for reads"
+
 # POWER
 # The peak figure is the workload run's sustained window. The idle-power
 # check runs the same check with the idle run and its window instead.

@@ -42,6 +42,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
+# CLOCK-DOMAIN CROSSINGS
+# The register port runs a four-phase handshake between reg_clk and clk. The
+# request and acknowledge levels pass two-flop synchronisers, and the address,
+# write data and read data are held while they do.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_ack_sync.async_in", "u_reg_port.waiting"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "the block's resets are asynchronous to both clocks and pass a reset synchroniser each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_up"]
+reason = "the core side's out-of-reset level, synchronised into reg_clk before the register port answers core registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_reg_port.xfer_write"]
+reason = "held from the request until the acknowledge, and taken on clk only after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_rdata"]
+reason = "held on clk while the acknowledge is high, and taken on reg_clk only after the acknowledge synchroniser"
+
 # POWER
 # The peak figure is the workload run's sustained window. The idle-power
 # check runs the same check with the idle run and its window instead.
