@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
+.SECONDEXPANSION:
 
 export FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
@@ -167,6 +168,13 @@ check-place-cases: $(B)/5_1_global_place.odb
 
 check-floorplan-cases: $(B)/5_1_global_place.odb
 	$(call reject_cases,$(FLOORPLAN_CASES),CHECK_DB,scripts/check_floorplan.tcl)
+
+# ROUTED LAYOUT PICTURES
+# Drawn from each level's GDS with the platform's layer colours, then reduced
+# to 64 colours so that the committed file stays small.
+runs/dsa_%_route.png: build/$$*/9_final.gds flow/common/gds_picture.py
+	$(PYTHON_EXE) flow/common/gds_picture.py $< $(ASAP7_DIR)/KLayout/asap7.lyp build/$*/route_picture.png 1000
+	convert build/$*/route_picture.png -colors 64 $@
 
 # LAYOUT PICTURE
 # Drawn from the placed slice with the supply nets hidden, at twice the final

@@ -13,7 +13,7 @@ module dsa_return_buffer (
   output wire [3:0]    l2r_valid,
   input  wire [3:0]    l2r_ready,
   output wire [1023:0] l2r_data,
-  output wire [3:0]    l2r_valid_next,
+  output wire [3:0]    l2r_wake,         // a sector is held or waiting, whatever ready does
   output wire [3:0]    slot_free,
 
   // MARCH TEST
@@ -171,7 +171,7 @@ module dsa_return_buffer (
       );
 
       assign slot_free[slice]      = hand_over;
-      assign l2r_valid_next[slice] = hand_over || (sector_valid && !l2r_ready[slice]);
+      assign l2r_wake[slice]       = sector_valid || full[head_entry];
     end
   endgenerate
 

@@ -207,7 +207,7 @@ module dsa_top #(
   wire [7:0]    req_port;
   wire [1023:0] req_data;
   wire [127:0]  req_mask;
-  wire [3:0]    req_valid_next;
+  wire [3:0]    req_wake;
   wire          request_idle;
 
   dsa_request_xbar u_request_xbar (
@@ -228,7 +228,7 @@ module dsa_top #(
     .req_port       (req_port),
     .req_data       (req_data),
     .req_mask       (req_mask),
-    .req_valid_next (req_valid_next),
+    .req_wake       (req_wake),
     .idle           (request_idle)
   );
 
@@ -308,7 +308,7 @@ module dsa_top #(
   wire [3:0]    l2r_valid;
   wire [3:0]    l2r_ready;
   wire [1023:0] l2r_data;
-  wire [3:0]    l2r_valid_next;
+  wire [3:0]    l2r_wake;
   wire          bist_start;
   wire          bist_busy;
   wire          bist_done;
@@ -324,7 +324,7 @@ module dsa_top #(
     .l2r_valid      (l2r_valid),
     .l2r_ready      (l2r_ready),
     .l2r_data       (l2r_data),
-    .l2r_valid_next (l2r_valid_next),
+    .l2r_wake       (l2r_wake),
     .slot_free      (slot_free),
     .bist_start     (bist_start),
     .bist_busy      (bist_busy),
@@ -372,7 +372,7 @@ module dsa_top #(
   wire [31:0]  cfg_clear_value;
   wire [3:0]   flush_done;
   wire         flush_req;
-  wire         flush_req_next;
+  wire         flush_wake;
 
   dsa_registers #(
     .LANES (LANES)
@@ -402,7 +402,7 @@ module dsa_top #(
     .l2_idle         (l2_idle),
     .flush_done      (flush_done),
     .flush_req       (flush_req),
-    .flush_req_next  (flush_req_next),
+    .flush_wake      (flush_wake),
     .flush_hold      (flush_hold),
     .any_reserved    (any_reserved),
     .bist_start      (bist_start),
@@ -415,9 +415,10 @@ module dsa_top #(
 
   // SLICE CLOCK WAKE
   // Open a slice's clock gate in every cycle that offers it something and in
-  // the cycle before.
-  wire [3:0] clk_wake = req_valid | req_valid_next | l2r_valid | l2r_valid_next | rb_active |
-                        {4{flush_req | flush_req_next}};
+  // the cycle before. Each term is written without the slices' ready and done
+  // outputs, which would otherwise reach clk_wake within one cycle across the
+  // band; a held beat covers both of the cycles that a ready decides between.
+  wire [3:0] clk_wake = req_wake | l2r_wake | rb_active | {4{flush_wake}};
 
   // SLICE 0
   dsa_slice u_slice0 (
