@@ -35,7 +35,7 @@ module dsa_registers #(
   input  wire         l2_idle,
   input  wire [3:0]   flush_done,
   output reg          flush_req,
-  output wire         flush_wake,       // flush_req now or in the next cycle
+  output wire         flush_wake,       // a FLUSH is pending: every cycle of flush_req and the one before
   output wire         flush_hold,
 
   // RETURN-BUFFER BIST
@@ -242,7 +242,7 @@ module dsa_registers #(
     end
   end
 
-  assign flush_wake     = flush_req || flush_raise;
+  assign flush_wake     = flush_busy;
   assign flush_hold     = flush_busy || flush_request;
 
   // RETURN-BUFFER BIST
