@@ -22,11 +22,32 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
+# ROUTER MARKERS
+# Nets that the detailed router left with a marker lose their wires too, so
+# that they are routed again from their guides.
+set marked [dict create]
+if {[file exists $build/8_route_drc.rpt]} {
+  set drc_file [open $build/8_route_drc.rpt]
+  foreach line [split [read $drc_file] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map [list "\\" ""] $name]]
+      }
+      if {$net ne "NULL"} {
+        dict set marked [$net getName] $net
+      }
+    }
+  }
+  close $drc_file
+}
+puts "eco: [dict size $marked] nets with router markers"
+
 # REPAIR ON THE ROUTED DATABASE
-# Only when a check fails. Each instance's master and place are noted first,
-# so that the nets of every new, resized or moved cell lose their wires and
-# are routed again, and the rest keep theirs.
-if {$setup_before < 0 || $hold_before < 0} {
+# Only when a check fails or a marker is left. Each instance's master and
+# place are noted first, so that the nets of every new, resized or moved cell
+# lose their wires and are routed again, and the rest keep theirs.
+if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -34,12 +55,16 @@ if {$setup_before < 0 || $hold_before < 0} {
   remove_fillers
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 4
+  if {$setup_before < 0} {
+    repair_timing -setup -repair_tns 100 -skip_pin_swap
+  }
+  if {$hold_before < 0} {
+    repair_timing -hold -hold_margin 4
+  }
   detailed_placement
   check_placement -verbose
 
-  set touched {}
+  set touched $marked
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
@@ -57,7 +82,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
   puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental -verbose
+  global_route -end_incremental -allow_congestion -verbose
   detailed_route -output_drc $build/8_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
   set fill_cells {}

@@ -22,7 +22,7 @@ module dsa_request_xbar (
   output wire [1023:0] req_data,
   output wire [127:0]  req_mask,
 
-  output wire [3:0]    req_wake,         // a beat is held or granted, whatever ready does
+  output wire [3:0]    req_wake,         // a beat is held, or some port holds a request
   output wire          idle
 );
 
@@ -68,7 +68,7 @@ module dsa_request_xbar (
 
       assign fire[slice]                = load && grant;
       assign grant_port[slice*2 +: 2]   = port;
-      assign req_wake[slice]            = grant || beat_valid;
+      assign req_wake[slice]            = beat_valid || (|head_valid);
       assign req_valid[slice]           = beat_valid;
 
       always @(posedge clk) begin

@@ -415,9 +415,10 @@ module dsa_top #(
 
   // SLICE CLOCK WAKE
   // Open a slice's clock gate in every cycle that offers it something and in
-  // the cycle before. Each term is written without the slices' ready and done
-  // outputs, which would otherwise reach clk_wake within one cycle across the
-  // band; a held beat covers both of the cycles that a ready decides between.
+  // the cycle before. Each term comes from held state alone, without the
+  // slices' ready and done outputs or the crossbar's arbitration, which would
+  // otherwise reach the slices' clock roots within one cycle across the band.
+  // A request at any port wakes every slice, since a grant needs one.
   wire [3:0] clk_wake = req_wake | l2r_wake | rb_active | {4{flush_wake}};
 
   // SLICE 0

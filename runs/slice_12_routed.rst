@@ -1,0 +1,49 @@
+Slice run 12: the reset registered on entry, routed
+===================================================
+
+Run 12 (commit 34a9140) registers ``rst_n`` on entry and resets every unit
+from that flop. The gate-enable misses of runs 9 to 11 are gone: after the
+tree only two paths missed, by 1.6 ps, and after global route the worst
+paths are the job queue's read pointer into the ``l2q_addr`` adder and the
+``l2q_ready`` input into the encoder's sector register, none of them a gate
+enable::
+
+    Startpoint: u_dispatch.u_jobs.read_ptr[1]$_SDFFE_PN0P_
+    Endpoint: l2q_addr[27]$_DFFE_PP_
+                                 -10.9   slack (VIOLATED)
+    Startpoint: l2q_ready (input port clocked by clk)
+    Endpoint: sector_data[250]$_DFFE_PP_
+                                  -9.5   slack (VIOLATED)
+
+Detailed routing started from there, with no overflow and 10.9 ps to
+recover, which the ECO stage is left to do on extracted parasitics. The
+router took 64 minutes on 8 threads and 27 GB at its peak, most of it in
+the first two passes::
+
+    [INFO DRT-0199]   Number of violations = 21974.
+    [INFO DRT-0199]   Number of violations = 2418.
+    [INFO DRT-0199]   Number of violations = 1547.
+    [INFO DRT-0199]   Number of violations = 47.
+
+It ended with two M4 spacing markers, each between the first read-data pin
+of a size-cache SRAM (``u_cache.u_data0``, ``u_cache.u_tag``) and the wire
+that leaves it, at the SRAMs' pin column (x = 17.24 um). Passes 8 to 64
+did not clear them. The ECO stage now also takes the wires off every net
+that the router left with a marker and routes it again.
+
+=============================== ============ ============ ============
+Figure                          Placed       Tree         Global route
+=============================== ============ ============ ============
+WNS (slow corner)               +0.8 ps      -1.6 ps      -10.9 ps
+TNS                             0            -1.6 ps      -64.7 ps
+hold (fast corner)              +4.1 ps      +4.5 ps      +5.5 ps
+total overflow                  0.10 (place) n/a          0
+worst clock-pin slew (slow)     n/a          53.0 ps      57.4 ps
+cells                           63,731       73,375       73,891
+cell area                       9,744 um2    10,673 um2   10,711 um2
+=============================== ============ ============ ============
+
+The hold buffers (about 7,200) again go mostly to scan inputs; the chains
+are stitched by placement before the tree, so neighbours sit on different
+gated branches. Stitching them again by clock leaf after the tree would
+save most of them and was not tried.
