@@ -34,6 +34,23 @@ CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASA
 CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_MERGE_ARGS := --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --empty 'fakeram.*'
 
+# SRAM VIEWS FOR SIGN-OFF
+# Sign-off adds the specification's SRAM power to each instance, so it reads
+# copies of the kit's SRAM Liberty without their power groups.
+SRAM_VIEWS := build/sram_views
+SRAM_LIBS := $(foreach m,fakeram7_128x64 fakeram7_64x256 fakeram_256x128,$(ASAP7_DIR)/lib/NLDM/$(m).lib)
+
+$(SRAM_VIEWS)/views.hash: scripts/sram_views.py $(SRAM_LIBS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(SRAM_VIEWS)/views.done: $(SRAM_VIEWS)/views.hash
+	python3 scripts/sram_views.py $(SRAM_VIEWS) $(SRAM_LIBS)
+	touch $@
+
+sram-views: $(SRAM_VIEWS)/views.done
+
+.PHONY: sram-views
+
 # SLICE
 # Each stage reads the database of the one before. A stage reruns when the hash
 # of its inputs changes, and its stamp is rewritten only then.

@@ -25,7 +25,7 @@ judge() {
 
 # PLATFORM COPY
 # Made once before the flows start side by side, since both read it.
-make --no-print-directory build/platform/lib.done > "$out/platform.log" 2>&1
+make --no-print-directory build/platform/lib.done sram-views > "$out/platform.log" 2>&1
 judge platform $?
 
 # FUNCTION GROUPS AND SLICE PLACEMENT, SIDE BY SIDE

@@ -26,7 +26,7 @@ judge() {
 }
 
 # LAYOUT
-make --no-print-directory slice-final top-final handoff > "$out/make.log" 2>&1
+make --no-print-directory sram-views slice-final top-final handoff > "$out/make.log" 2>&1
 judge build $?
 
 # SIGN-OFF

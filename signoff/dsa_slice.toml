@@ -39,15 +39,18 @@ load_ff = 5.0
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+lib = { slow = "build/sram_views/fakeram7_128x64.lib", fast = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
+lib = { slow = "build/sram_views/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256.lib", typical = "build/sram_views/fakeram7_64x256.lib" }
 
 # The slice is tested where it stands, so the top's return buffers are simulated too
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
+lib = { slow = "build/sram_views/fakeram_256x128.lib", fast = "build/sram_views/fakeram_256x128.lib", typical = "build/sram_views/fakeram_256x128.lib" }
 
 # SCAN
 [[inserted]]

@@ -20,14 +20,17 @@ sdc = ["constraints/dsa_top.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
+lib = { slow = "build/sram_views/fakeram_256x128.lib", fast = "build/sram_views/fakeram_256x128.lib", typical = "build/sram_views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+lib = { slow = "build/sram_views/fakeram7_128x64.lib", fast = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
+lib = { slow = "build/sram_views/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256.lib", typical = "build/sram_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "dsa_slice"
