@@ -61,7 +61,23 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
   if {$hold_before < 0} {
     repair_timing -hold -hold_margin 4
   }
+
+  # Cells that kept their master are locked while the new and resized ones
+  # are legalised, so that the router's access to untouched pins stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set touched $marked
@@ -97,4 +113,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
   check_placement -verbose
 }
 
+set summary [open $build/8_eco.rpt w]
+puts $summary "eco_status done"
+close $summary
 write_db $build/8_eco.odb

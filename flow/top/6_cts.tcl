@@ -45,9 +45,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one.
+# Setup is repaired at the slow corner and hold at the fast one. The scan
+# chains join neighbours on different branches of the gated tree, and their
+# shift paths need hold buffers beyond the repair's usual share of cells.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+repair_timing -hold -hold_margin 6 -max_buffer_percent 50
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -122,7 +122,7 @@ $(T)/8_eco.hash: $(T)/8_route.odb flow/common/eco.tcl flow/common/extract.tcl $(
 $(T)/8_eco.odb: $(T)/8_eco.hash
 	EXTRACT_DB=$(T)/8_route.odb EXTRACT_SPEF=$(T)/8_route.spef $(OPENROAD) flow/common/extract.tcl > $(T)/8_route_extract.log 2>&1
 	cmp $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS_EARLY)/dsa_slice.lef
-	$(TOP_FINAL_ENV) TOP_LAYER=M7 ECO_SDC=$(TOP_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(T)/8_eco.log
+	$(TOP_FINAL_ENV) TOP_LAYER=M7 ECO_SDC=$(TOP_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(T)/8_eco.log || $(ECO_FAILED)
 
 # The slice's layout goes into the top's GDS, read after the kit's cells.
 $(T)/9_final.hash: $(T)/8_eco.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE

@@ -1,0 +1,47 @@
+Top runs 7 to 11: the slices' clock wake across the band
+========================================================
+
+From run 7 on, the top is laid out on early views of the slice, written from
+its global route with estimated parasitics, whose clock-tree arcs carry the
+slice's mean register arrival (run 6). Runs 7 to 10 were stopped after the
+clock tree, each on a finding that changed the flow or the RTL.
+
+Run 7 hung one return-buffer SRAM on a leaf of the tree that serves the
+clock gates and the slices, because a slice's clock pin passed for a
+register in the leaf search, and the SRAM's read path missed by 494 ps. The
+SRAMs now hang below the builder's register tree (``clk_regs``).
+
+Run 8 balanced well: the slices' clock pins at 270 to 330 ps, the top's
+registers at about 800 ps, so that the slices' registers (their pins plus
+about 430 ps) sit within the top's. Its hold repair then ran out of buffers
+after 13,200 (``RSZ-0060``), 15,360 endpoints having failed before repair,
+nearly all scan inputs between neighbours on different gated branches; the
+hold repair may now use half the cell count. After the setup repair one path
+still missed by 209.9 ps, from a slice's ``l2r_ready`` output through the
+return buffer's next-valid term back into the same slice's ``clk_wake``::
+
+  304.9  ^ u_slice0/clk (dsa_slice)
+  997.6  ^ u_slice0/l2r_ready (dsa_slice)
+ 1573.1  ^ u_slice0/clk_wake (dsa_slice)
+ 1363.2    data required time
+ -209.9    slack (VIOLATED)
+
+The slice samples ``clk_wake`` in a flop at its clock root, about 100 ps
+after its pin, while its outputs leave from registers at the mean arrival,
+so a path out of a slice and back into its ``clk_wake`` has about 850 ps
+less the band's wire. Each wake term was rewritten as the same function of
+held state alone (commit ac3259b). Run 9 then missed by 146.1 ps through the
+FLUSH raise, which waits on the slices' ``flush_done``; the term became the
+pending flag ``flush_busy`` (commit 04afff2). Run 10 missed by 72.3 ps from
+a port FIFO's read select through the crossbar's arbitration for the far
+slice; the request term became a held beat or any non-empty port FIFO
+(commit d21d6ed), a superset of the grant that needs no arbitration.
+
+=============================== ============ ============ ============
+After the tree, setup repaired  Run 8        Run 9        Run 10
+=============================== ============ ============ ============
+worst path into ``clk_wake``    -209.9 ps    -146.1 ps    -72.3 ps
+from                            l2r_ready    flush_done   port select
+=============================== ============ ============ ============
+
+Run 11 carries all three changes.
