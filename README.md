@@ -10,49 +10,60 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_top placed: four slices in a row along the north, top logic and return buffers in the band south](runs/dsa_top_place.png)
 
-**Status: placed at both levels, not routed and not signed off.** The
-design has not reached `SIGNOFF PASS` at any level. The slice also has a
-clock tree and a global route (slice run 8b); the top has neither. Detailed
-routing, GDS, hand-off views, power, IR drop and the decks are still to run.
+**Status: slice routed, top in its first full pass, neither signed off.**
+The design has not reached `SIGNOFF PASS` at any level, and no full
+`signoff run` has finished yet. The slice is detailed-routed (slice run 12)
+and its ECO stage is repairing the last setup and hold misses. The top has
+its clock tree (top run 11) and is in global route. The RTL is frozen at
+commit d21d6ed (below).
 
 ## Targets and results
 
-Figures are from the runs named, at the commit given. Timing is at SS with
-scan flops, clock gates, 5% OCV (10% on the SRAMs) and 35 ps uncertainty, on
-placed databases with ideal clocks and no extracted parasitics, so it is an
-estimate; the SRAMs have typical views only.
+Figures are from the runs named, at the commit given, at SS for setup and FF
+for hold, with scan flops, clock gates, 5% OCV (10% on the SRAMs) and 35 ps
+uncertainty. Before detailed routing the parasitics are estimates. The SRAMs
+have typical views only, so every figure on an SRAM path is an estimate.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| slice setup slack at 1.176 ns, placed | >= -59 ps (this stage) | -40.5 ps (TNS -90.0 ps) | slice run 7, 178246f |
-| top setup slack at 1.176 ns, placed | >= -59 ps (this stage) | 0.0 ps (TNS 0), on views of the placed slice | top run 5, e83b45f |
-| hold at FF, placed, ideal clocks | >= 0 | +4.0 ps slice, +4.5 ps top | slice run 7, top run 5 |
-| full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, e4f95fb |
-| partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, e4f95fb |
-| hit latency | <= 7 cycles | 7 | bench `latency`, e4f95fb |
-| lanes | 4 to 8 | 4 | bench `workload`, e4f95fb |
-| slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 63,820, size check passes | `signoff --only size`, 178246f |
-| top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,819, size check passes | `signoff --only size`, e83b45f |
-| placed cells, block | about 111,000 planned | 4 x 64,423 + 56,239 = 313,931 | slice run 7, top run 5 |
-| slice utilization | 48% | 48.7% placed | slice run 7 |
-| SLVT share of instances | <= 28% | 2.8% (slice, placed) | slice run 7 |
-| mutants, top and slice | 85% all, 70% control | pass at both levels (top 28 of 30) | `signoff --only mutants`, e4f95fb |
-| coverage, top | 90% lines and branches | pass | `signoff --only coverage`, e4f95fb |
-| slice setup after tree and global route | >= 0 | -157.6 ps, on the root-gate enable path, enable path changed in RTL at 234e37b, not yet rerun | slice run 8b, 7a244f9 |
-| slice hold after tree and global route, FF | >= 0 | +5.8 ps | slice run 8b, 7a244f9 |
-| slice clock skew at registers, SS | part of 100 ps | 74 ps (insertion 379 to 453 ps) | slice run 8b, 7a244f9 |
-| slice global-route overflow | 0 | 0 | slice run 8b, 7a244f9 |
-| setup and hold, routed, both corners | >= 0 | not run | |
+| slice setup slack, routed, extracted | >= 0 | -13.6 ps (before ECO) | slice run 12, 34a9140 |
+| slice hold slack, routed, extracted | >= 0 | -8.5 ps (before ECO) | slice run 12, 34a9140 |
+| slice setup slack after tree and global route | >= 0 | -1.6 ps and -10.9 ps | slice run 12, 34a9140 |
+| slice global-route overflow | 0 | 0 | slice run 12, 34a9140 |
+| slice router markers | 0 | 2 (M4 spacing at two SRAM pins), rerouted by the ECO stage | slice run 12, 34a9140 |
+| top setup slack after tree | >= 0 | -7.1 ps (TNS -15.7 ps) | top run 11, d21d6ed |
+| top hold slack after tree | >= 0 | -87.8 ps, scan inputs after 17,950 hold buffers | top run 11, d21d6ed |
+| skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for both routed levels) | |
 | static IR drop, both levels added | < 3% at 1.25 x peak | not run | |
 | idle power | <= 15% of peak | not run | |
-| skew across the hierarchy | <= 100 ps | not run | |
+| full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
+| partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
+| hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
+| lanes | 4 to 8 | 4 | bench `workload`, d21d6ed |
+| slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 63,712 mapped cells with buffers and ties (Yosys) | slice run 12 synthesis, 34a9140 |
+| top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 11 synthesis, d21d6ed |
+| placed cells, block | about 111,000 planned | 4 x 63,731 + 56,044 = 310,968 | slice run 12, top run 10 |
+| SLVT share of instances | <= 28% | 2.9% (slice, placed) | slice run 12 |
+| mutants, top and slice | 85% all, 70% control | top 29 of 30 and 19 of 20, slice 26 of 30 and 19 of 20 | `make ci`, 04afff2 |
+| coverage, top | 90% lines and branches | 99.2% lines, 98.9% branches | `make ci`, 04afff2 |
+| scan chains | every chain at its stitched length | 85 of 85 through the placed top and slices | `scripts/scan_flush_top.sh`, placed slice run 12 and top run 8 |
 
 The cell count is 2.8 times the plan's estimate. The specification's Sizing
 section gives the counts at both lane counts and where the flops go.
 
-Die sizes: slice 139.860 x 209.250 um (core W:H 1:1.5), top 599.508 x
-333.720 um with 11.9 um channels and a 120.2 um band (top run 5). CI's `make
-ci` passes in a fresh clone in about 18 minutes (8 passed, 0 failed; commit 234e37b).
+Outline at RTL freeze: slice 139.968 x 209.520 um die at 48% utilization
+(core W:H 1:1.5), top 600.048 x 333.990 um with 11.952 um channels and a
+120.150 um band. CI's `make ci` passes in a fresh clone (8 passed, 0 failed;
+commit 04afff2).
+
+## RTL freeze
+
+The RTL is frozen at commit d21d6ed. Its last changes came from the first
+full pass: the slice's split address adders (slice run 9), the slice's
+reset and `clk_wake` taken through flops at its clock root (slice runs 9 to
+11), and the top's `clk_wake` terms written from held state (top runs 8 to
+10). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Building
 
@@ -61,67 +72,93 @@ ci` passes in a fresh clone in about 18 minutes (8 passed, 0 failed; commit 234e
 | `make ci` | the landing checks run by CI (below) |
 | `make bench` | the twelve bench runs on the RTL with Verilator |
 | `make model` | the two Murphi protocol models (rumur), outside CI |
-| `make slice-place` | slice from RTL through detailed placement |
-| `make top-place` | slice views, then the top through detailed placement |
-| `make runs/dsa_slice_place.png` | layout picture of the placed slice |
+| `make slice-final` | slice from RTL to its routed database, netlist, parasitics and GDS |
+| `make top-final` | the top on the slice's views, to its routed database and GDS |
+| `make handoff` | GDS, LEF, Liberty at every corner, netlist, SPEF and SDC of both levels, in `build/handoff` |
+| `make signoff` | both levels to GDS, sign-off at each level, then the project's own checks (`build/signoff_all/summary.txt`) |
+| `make runs/dsa_slice_route.png` | layout picture of the routed slice, from its GDS |
 
-Stages rerun when the content of their inputs changes. `build/` holds every
+The flow is our own Yosys and OpenROAD Tcl, one script a stage under
+`flow/`: synthesis, floorplan, power grid, scan, global placement,
+placement, clock tree, global route, detailed route with filler and decap,
+an ECO stage on the routed database, and the final database with its
+netlist, parasitics and GDS. Each stage reads the database of the one
+before and reruns when the content of its inputs changes. The top is laid
+out on early views of the slice written from its global route, and its ECO
+and final timing read the views of the routed slice. `build/` holds every
 result and may be a link to a cache folder.
 
 ## Tests
 
 The test command is `make ci`. It runs sign-off's `lock`, `design`, `bench`
-and `mutants` checks at both levels, the slice through global placement with
-the flow's placement and floorplan checks (each of which must also reject
-five faulty databases in `tests/cases/`), the slice views, and sign-off's
-early constraint checks on the placed slice and the synthesised top. It ends
-with a line `N passed, N failed`.
+and `mutants` checks at both levels and `coverage` at the top, the slice
+through global placement with the flow's placement and floorplan checks
+(each of which must also reject five faulty databases in `tests/cases/`),
+the slice views, and sign-off's early constraint checks on the placed slice
+and the synthesised top. It ends with a line `N passed, N failed`.
 
-Other checks of the project's own: `scripts/run_xcheck.sh` (four-state
-Icarus run, no unknown control output after reset; passes, and fails with
-`+no_reset`), `scripts/vt_share.py` (SLVT share of a mapped netlist; 8.33% of
-the synthesised slice and 5.66% of the synthesised top, and fails on
-`tests/cases/vt_share_slvt_heavy.v`), `scripts/scan_flush.sh` (shift through
-all 16 chains of the placed slice in Icarus; passes with every chain at its
-stitched length, scan run 1), the unit benches under `tests/unit/`,
-and `model/murphi/run_models.sh`.
+The project's own checks, each seen to fail on the bad input named:
+
+| Script | Checks | Bad input |
+|---|---|---|
+| `scripts/run_xcheck.sh` | four-state Icarus run: no control output unknown after reset | `+no_reset` |
+| `scripts/vt_share.py NETLIST` | SLVT share of instances, at most 28% | `tests/cases/vt_share_slvt_heavy.v` |
+| `scripts/scan_flush.sh` | shift through the 16 chains of the slice (Icarus) | `tests/cases/scan_broken_slice.v` |
+| `scripts/scan_flush_top.sh` | shift through all 85 chains of the top, slice netlist in every slice (Icarus, about 12 minutes) | `tests/cases/scan_swapped_top.tcl` |
+| `scripts/flat_timing.sh` | the top flat with the slice netlist and parasitics in every instance, setup and hold at both corners, skew across the hierarchy at most 100 ps | `tests/cases/flat_timing_slice_clock_late.tcl` (`--cases`) |
+| `scripts/idle_power.sh` | sign-off's power check again with the bench's idle run: idle standard-cell power at most 15% of the peak workload's | `IDLE_RUN=workload` |
+| `scripts/ir_total.py` | the two levels' static drop added per rail and scaled to 1.25 times peak power, under 3% | `tests/cases/ir_total_top_over.json` and the missing-section cases |
+| `scripts/sram_views.py` | writes the SRAM views without power groups; fails if any is left | |
+| `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed database | `tests/cases/floorplan_*.tcl` |
+
+`make signoff` runs all of them on the final databases, after sign-off at
+both levels.
 
 ## Known weaknesses
 
-- Mutant survivors that no port-level test catches. At the top: the hazard
-  table's full flag stuck free (`dsa_hazard_table.v:75`), because with eight
-  merge slots no port sequence was found that fills all 12 entries (at most 9
-  were held with credits withheld), and the FLUSH walk condition
-  (`dsa_size_cache.v:309`), which only delays the write-backs, for which the
-  documents give no figure. In the slice: a BIST address bit and two BIST
-  sequencing bits, seen only with a faulty SRAM, which the bench cannot plant;
-  the decode-order full flag (`dsa_read_return.v:141`), which cannot be full
-  before its twin queue is; and a victim-choice term (`dsa_size_cache.v:198`)
-  whose state reading the RTL shows to be unreachable. These rest on reading
-  the RTL, not on a proof. Both levels meet the mutant bars (top 47 caught of
-  52 drawn, slice 41 of 50).
+- Mutant survivors that no port-level test catches (landing checks at
+  commit ebaf435: top 29 of 30 and 19 of 20 caught, slice 26 of 30 and 19 of
+  20). At the top: the hazard table's full flag stuck free
+  (`dsa_hazard_table.v:75`), because with eight merge slots no port
+  sequence was found that fills all 12 entries, and the FLUSH walk condition
+  (`dsa_size_cache.v:309`), which only delays the write-backs. In the slice:
+  a BIST address bit and two BIST sequencing bits, seen only with a faulty
+  SRAM, which the bench cannot plant; the decode-order full flag
+  (`dsa_read_return.v:141`), which cannot be full before its twin queue is;
+  and a victim-choice term (`dsa_size_cache.v:198`) whose state reading the
+  RTL shows to be unreachable. These rest on reading the RTL, not on a proof.
 - A four-state Icarus run of traffic showed the slice's read-return row
   strobe going unknown at the first row of a cleared tile; the two-state
-  bench passes. Not yet traced.
-- The slice's worst placed path, the 28-bit sector-address adder behind the
-  request-header select, misses by 40.5 ps before the clock tree.
+  bench passes from zero and from random starts. Not yet traced.
+- The scan chains are stitched by placement before the clock tree, so chain
+  neighbours sit on different gated branches and their shift paths take
+  about 7,200 hold buffers in each slice and more at the top. Stitching again
+  by clock leaf after the tree was not tried.
+- A request at any port opens every slice's clock gate (the `clk_wake`
+  term that needs no arbitration), which costs clock power in slices that
+  are not addressed while traffic runs. Idle power is not affected.
+- The SRAMs have typical views only, so every timing and power figure on an
+  SRAM path is an estimate.
 - Yosys warns of constant drivers on a loop variable in the encoder
   (`dsa_encoder.v:47`); not yet looked into.
 
 ## Tools
 
 The flow uses the installed Yosys (with `read_slang`), OpenROAD, OpenSTA,
-KLayout, Verilator, Icarus Verilog and rumur (Debian package), with the
-ASAP7 platform in `$FLOW_HOME`. The machine's `signoff` command is the
-project's sign-off and is needed to judge any result; its configurations are
-`signoff/dsa_slice.toml` and `signoff/dsa_top.toml`, and the specification's
-limits are the locked `signoff/*.limits.toml`.
+KLayout (its Python module for the GDS merge and pictures), Verilator,
+Icarus Verilog, ImageMagick's `convert` for the pictures, and rumur (Debian
+package) for `make model`, with the ASAP7 platform in `$FLOW_HOME`. The
+machine's `signoff` command is the project's sign-off and is needed to judge
+any result; its configurations are `signoff/dsa_slice.toml` and
+`signoff/dsa_top.toml`, the specification's limits are the locked
+`signoff/*.limits.toml`, and the items still open are listed in
+`signoff/pending`.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/spec.rst | specification: partition, slice boundary, pipeline, rates, sizing, floorplan, clocking, IR split |
+| doc/spec.rst | specification: partition, slice boundary, pipeline, rates, sizing, floorplan, clocking, IR split, power grid |
 | doc/interface.rst | ports, registers, tile format and ordering rules, as seen from outside |
 | doc/design_review.rst | cases that broke the plan, their fixes and covers |
 | doc/protocol_models.rst | the Murphi models, what they cover and what they found |
