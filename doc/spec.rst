@@ -273,9 +273,20 @@ Clocking
 
 ``clk`` enters at the south centre. At the top a tree runs from there to the
 four slice clock pins and the band's registers, balanced against the slices'
-insertion delay, so that skew across the hierarchy stays within 100 ps. In a
-slice the clock passes the root clock gate at the slice's clock pin first.
-``reg_clk`` clocks only the register port's own side.
+insertion delay, so that skew across the hierarchy stays within 100 ps. The
+slice's timing view gives its mean register arrival as its insertion delay,
+since the port budgets count from that mean; the latest pin, an SRAM's, would
+clock the top's registers about 150 ps late (top run 6). In a slice the clock
+passes the root clock gate at the slice's clock pin first, and the SRAMs hang
+on the register tree, at leaf depth, at both levels. ``reg_clk`` clocks only
+the register port's own side.
+
+A slice samples ``clk_wake`` in a flop beside its root gate, about 100 ps
+after its clock pin, while its outputs leave from registers at the mean
+arrival, about 430 ps after it. No path may therefore run from a slice output
+through the band into ``clk_wake``. The top forms each slice's wake from held
+state alone: a beat held for the slice or a request at any port, a sector
+held or waiting for it, a register access in flight, and a pending FLUSH.
 
 IR drop
 -------

@@ -47,6 +47,10 @@ top 9      slice 12 early      clock tree   -146.1   -3,467   n/a      0.10     
 top 10     slice 12 early      clock tree   -72.3    -4,423   n/a      0.10      n/a   n/a          `<top_07_clock_wake.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
+The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to
+10, whose findings it answers. Slice run 12 and top run 11 on are built from
+it.
+
 The layout picture ``dsa_slice_place.png`` shows slice run 6. It is made by
 ``make runs/dsa_slice_place.png`` from the placed slice.
 

@@ -9,7 +9,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# repair_design leaves alone a net that case analysis holds, and scan_en
+# reaches every flop, so the test pins are released for the repair and held
+# again after. Left whole, scan_en was one net of 17,065 pins at global
+# route (top run 11).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # SETUP REPAIR
