@@ -193,11 +193,13 @@ check-floorplan-cases: $(B)/5_1_global_place.odb
 	$(call reject_cases,$(FLOORPLAN_CASES),CHECK_DB,scripts/check_floorplan.tcl)
 
 # ROUTED LAYOUT PICTURES
-# Drawn from each level's GDS with the platform's layer colours, then reduced
-# to 64 colours so that the committed file stays small.
-runs/dsa_%_route.png: build/$$*/9_final.gds flow/common/gds_picture.py
-	$(PYTHON_EXE) flow/common/gds_picture.py $< $(ASAP7_DIR)/KLayout/asap7.lyp build/$*/route_picture.png 1000
-	convert build/$*/route_picture.png -colors 64 $@
+# Drawn from each level's final database: macros in grey, flops coloured by
+# unit, filler and decap left out.
+runs/dsa_slice_route.png: $(B)/9_final.odb flow/top/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_WIDTH=400 $(OPENROAD) flow/top/image.tcl > $(B)/image.log 2>&1
+
+runs/dsa_top_route.png: build/top/9_final.odb flow/top/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 $(OPENROAD) flow/top/image.tcl > build/top/image.log 2>&1
 
 # LAYOUT PICTURE
 # Drawn from the placed slice with the supply nets hidden, at twice the final

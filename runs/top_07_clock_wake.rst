@@ -45,3 +45,27 @@ from                            l2r_ready    flush_done   port select
 =============================== ============ ============ ============
 
 Run 11 carries all three changes.
+
+Run 11
+------
+
+With all three changes the setup repair after the tree met every path
+(+0.03 ps); after hold repair and legalization the top read -7.1 ps of setup
+(TNS -15.7 ps) and -87.8 ps of hold::
+
+    [INFO RSZ-0046] Found 15921 endpoints with hold violations.
+        final |       0 |   17950 |            0 |    +1.0% | -86.801 | -64417.465 | u_response_xbar.skid_lane[2].ready$_SDFF_PN0_/SI
+    [INFO RSZ-0032] Inserted 17950 hold buffers.
+
+Its clock pins' slew reached 224.9 ps, and the scan-enable pins of the port
+FIFOs showed a slew of 336 ns: ``scan_en`` had never been buffered, because
+placement's ``repair_design`` leaves alone a net that case analysis holds.
+The global route then met it as one net of 17,065 pins and spent its extra
+passes on overflow::
+
+    [WARNING GRT-0281] Net scan_en_buffered3118 has a large fanout of 17065 terminals.
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+
+The route was stopped, and placement now releases ``scan_en`` and
+``test_mode`` for the repair, as the slice's does (commit 53cb245). Run 12
+starts again from placement.

@@ -5,17 +5,26 @@ set block [ord::get_db_block]
 # save_image cannot write a file on this machine without a display.
 
 # COLOURS
-# Macros in grey, flops by the top-level unit that their name starts with,
-# other cells in light grey
+# Macros in grey, other cells in light grey, flops by the unit that their
+# name starts with, one colour a unit in the order of their names
 set background {255 255 255}
-set colours [dict create \
-  slice {150 150 150} sram {90 90 90} cell {205 205 205} \
-  u_port {31 119 180} u_request_xbar {23 190 207} u_response_xbar {44 160 44} \
-  u_l2_port {214 39 40} u_return {255 127 14} u_reg_port {148 103 189} \
-  u_registers {227 119 194} u_reset {140 86 75} flop {80 80 80}]
+set palette {{31 119 180} {23 190 207} {44 160 44} {214 39 40} {255 127 14} {148 103 189}
+  {227 119 194} {140 86 75} {188 189 34} {127 127 127} {57 59 121} {99 121 57}}
+set colours [dict create slice {150 150 150} sram {90 90 90} cell {205 205 205} flop {80 80 80}]
+set units {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^(u_[a-z0-9_]+)[.]} [string map {\\ ""} [$inst getName]] -> unit]} {
+    dict set units $unit 1
+  }
+}
+set index 0
+foreach unit [lsort [dict keys $units]] {
+  dict set colours $unit [lindex $palette [expr {$index % [llength $palette]}]]
+  incr index
+}
 
 set die [$block getDieArea]
-set width 1000
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
 set scale [expr {double($width) / [$die dx]}]
 set height [expr {int(ceil([$die dy] * $scale))}]
 
@@ -31,11 +40,8 @@ proc colour_of {inst} {
   if {![$master isSequential]} {
     return [dict get $colours cell]
   }
-  set name [string map {\\ ""} [$inst getName]]
-  foreach unit {u_port u_request_xbar u_response_xbar u_l2_port u_return u_reg_port u_registers u_reset} {
-    if {[string match $unit* $name]} {
-      return [dict get $colours $unit]
-    }
+  if {[regexp {^(u_[a-z0-9_]+)[.]} [string map {\\ ""} [$inst getName]] -> unit] && [dict exists $colours $unit]} {
+    return [dict get $colours $unit]
   }
   return [dict get $colours flop]
 }
@@ -44,7 +50,8 @@ proc colour_of {inst} {
 # Macros first, so that cells in their halo stay visible
 set insts [lsort -command {apply {{a b} {expr {[[$b getMaster] isBlock] - [[$a getMaster] isBlock]}}}} [$block getInsts]]
 foreach inst $insts {
-  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}
+      || [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
