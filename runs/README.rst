@@ -35,7 +35,8 @@ slice 11   held reset at gate  global route -24.3    -91.8    +4.4     0        
 slice 12   reset on entry      placement    +0.8     0        +4.1     0.10      n/a   9,744 um2    `<slice_12_routed.rst>`_
 slice 12   reset on entry      clock tree   -1.6     -1.6     +4.5     0.10      n/a   10,673 um2   `<slice_12_routed.rst>`_
 slice 12   reset on entry      global route -10.9    -64.7    +5.5     0         n/a   10,711 um2   `<slice_12_routed.rst>`_
-slice 12   reset on entry      detail route -13.6    n/a      -8.5     0         2     n/a          `<slice_12_routed.rst>`_
+slice 12   reset on entry      detail route -13.6    -92.2    -8.5     0         2     10,711 um2   `<slice_12_routed.rst>`_
+slice 12   reset on entry      sign-off     -12.4    n/a      -3.9     0         2     10,711 um2   `<slice_12_routed.rst>`_
 top 1      pdn slice views     placement    -4,358   -1.0e7   -4,671   0.10      n/a   10,916 um2   `<top_01_slice_clock_arcs.rst>`_
 top 2      pdn slice views     placement    +0.1     0        +4.4     0.10      n/a   10,374 um2   `<top_02_placed.rst>`_
 top 3      pdn slice views     placement    -0.4     -0.4     +4.5     0.10      n/a   10,307 um2   `<top_02_placed.rst>`_
@@ -45,6 +46,8 @@ top 6      slice 9 tree views  clock tree   -359.1   n/a      -201.8   0.10     
 top 8      slice 11 early      clock tree   -209.9   -4,143   n/a      0.10      n/a   n/a          `<top_07_clock_wake.rst>`_
 top 9      slice 12 early      clock tree   -146.1   -3,467   n/a      0.10      n/a   n/a          `<top_07_clock_wake.rst>`_
 top 10     slice 12 early      clock tree   -72.3    -4,423   n/a      0.10      n/a   n/a          `<top_07_clock_wake.rst>`_
+top 11     slice 12 early      clock tree   -7.1     -15.7    -87.8    0.10      n/a   12,235 um2   `<top_07_clock_wake.rst>`_
+top 12     slice 12 early      clock tree   +0.1     0        -80.7    0.10      n/a   12,352 um2   `<top_07_clock_wake.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -47,3 +47,37 @@ The hold buffers (about 7,200) again go mostly to scan inputs; the chains
 are stitched by placement before the tree, so neighbours sit on different
 gated branches. Stitching them again by clock leaf after the tree would
 save most of them and was not tried.
+
+ECO and sign-off
+----------------
+
+On extracted parasitics the routed slice read -13.6 ps of setup and -8.5 ps
+of hold. The ECO stage repaired both in placement (setup +1.4 ps with nine
+cells resized, hold with 90 buffers), took the wires off the 197 nets of new,
+resized and moved cells and the two marked nets, and routed them again. The
+router stopped in its second pass, in both attempts, on a pin of a cell that
+had not been touched::
+
+    [ERROR DRT-1231] Pin u_merge.g_mask\[5\].rows\[1\]\[6\]$_DFF_P_/SI does not have access point
+
+The second attempt locked every cell that kept its master during the
+legalisation; the error came again. The stage now leaves the routed database
+unrepaired when that happens and says so in its report, so the final
+database of run 12 is the detailed route itself.
+
+Sign-off (``signoff run signoff/dsa_slice.toml``) passed 24 checks, among
+them gate simulation from random and all-ones starts, equivalence, the RTL
+match, crossings, clocks, power, DRC and LVS, and failed three::
+
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.012443 ns (at least 0), l2q_ready to sector_data[250]$_DFFE_PP_/D; 11 of 26956 endpoints miss
+            fail hold/func/SS: -0.007707 ns (at least 0), req_data[197] to u_input.u_beats.entries[1][229]$_DFF_P_/D; 9 of 26956 endpoints miss
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M4: 2 ...
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.80886 % (at most 0.65), 5.66 mV at clkbuf_u_merge_u_new_u_mem (36.342, 208.71)
+
+The drop is worst at the north edge, beside the clock buffer of the merge
+buffer's new-row SRAM, where the SRAMs block the rails from M1 to M4 and the
+M5 and M6 straps at 10.8 um are the only feed. Not done: a denser strap
+pitch over the SRAM row, and an ECO that routes its repair.

@@ -1,0 +1,25 @@
+name,figure,value
+dsa_slice,bench_dirty_miss_cycles,114
+dsa_slice,bench_hit_latency_cycles,7
+dsa_slice,bench_idle_end_ns,5509
+dsa_slice,bench_idle_start_ns,805
+dsa_slice,bench_lanes,4
+dsa_slice,bench_miss_cycles,112
+dsa_slice,bench_partial_tile_cycles,30.53
+dsa_slice,bench_read_tile_cycles,15.99
+dsa_slice,bench_tile_cycles,16
+dsa_slice,bench_window_end_ns,24660.1
+dsa_slice,bench_window_start_ns,2761.8
+dsa_slice,bench_write_tile_cycles,16
+dsa_slice,cell_area_um2,10711
+dsa_slice,core_area_um2,28889.8
+dsa_slice,die_area_um2,29265.7
+dsa_slice,excepted_endpoints,0
+dsa_slice,exceptions,2
+dsa_slice,hold_slack_ns,-0.007707
+dsa_slice,period_ns,1.176
+dsa_slice,power_mw,29.5708
+dsa_slice,setup_slack_ns,-0.012443
+dsa_slice,synth_cells,63707
+dsa_slice,timed_endpoints,55172
+dsa_slice,wire_length_um,562107

@@ -8,50 +8,59 @@ unpacks tiles in an anchor-plus-delta format, and moves their 32-byte sectors
 over one credit-based L2 port. It is four hardened slices (`dsa_slice`, five
 SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
-![dsa_top placed: four slices in a row along the north, top logic and return buffers in the band south](runs/dsa_top_place.png)
+![dsa_slice routed: SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: slice routed, top in its first full pass, neither signed off.**
-The design has not reached `SIGNOFF PASS` at any level, and no full
-`signoff run` has finished yet. The slice is detailed-routed (slice run 12)
-and its ECO stage is repairing the last setup and hold misses. The top has
-its clock tree (top run 11) and is in global route. The RTL is frozen at
-commit d21d6ed (below).
+**Status: slice routed and through a full sign-off run, top in its first
+full pass. Neither is signed off.** The slice's `signoff run` ends `SIGNOFF
+FAIL` with 24 checks passed and three failed, all listed in `signoff/pending`
+(`SIGNOFF OPEN` with them): setup and hold slack within 12.4 ps, two router
+markers, and a static drop of 0.81% against the slice's 0.65% share. The
+top has its clock tree (top run 12) and is in global route; it has no routed
+database and no sign-off run yet. The RTL is frozen at commit d21d6ed
+(below).
 
 ## Targets and results
 
 Figures are from the runs named, at the commit given, at SS for setup and FF
-for hold, with scan flops, clock gates, 5% OCV (10% on the SRAMs) and 35 ps
-uncertainty. Before detailed routing the parasitics are estimates. The SRAMs
-have typical views only, so every figure on an SRAM path is an estimate.
+for hold unless the corner is named, with scan flops, clock gates, 5% OCV
+(10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
+`signoff run signoff/dsa_slice.toml` on slice run 12 (commit 34a9140 for the
+slice's RTL and flow to routing, ab80d44 for the ECO and final stages). The
+SRAMs have typical views only, so every figure on an SRAM path, and the SRAM
+power, is an estimate.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| slice setup slack, routed, extracted | >= 0 | -13.6 ps (before ECO) | slice run 12, 34a9140 |
-| slice hold slack, routed, extracted | >= 0 | -8.5 ps (before ECO) | slice run 12, 34a9140 |
-| slice setup slack after tree and global route | >= 0 | -1.6 ps and -10.9 ps | slice run 12, 34a9140 |
-| slice global-route overflow | 0 | 0 | slice run 12, 34a9140 |
-| slice router markers | 0 | 2 (M4 spacing at two SRAM pins), rerouted by the ECO stage | slice run 12, 34a9140 |
-| top setup slack after tree | >= 0 | -7.1 ps (TNS -15.7 ps) | top run 11, d21d6ed |
-| top hold slack after tree | >= 0 | -87.8 ps, scan inputs after 17,950 hold buffers | top run 11, d21d6ed |
+| slice setup slack, every mode and corner | >= 0 | -12.4 ps at SS, 11 endpoints (TT +133.5 ps, FF +201.0 ps) | slice sign-off, slice run 12 |
+| slice hold slack, every mode and corner | >= 0 | -7.7 ps at SS, -4.1 ps at TT, -3.9 ps at FF | slice sign-off, slice run 12 |
+| slice routing | no marker, no open or short | 2 M4 spacing markers at two SRAM pins | slice sign-off, slice run 12 |
+| slice DRC and LVS | clean | DRC 0 beyond the stock block's markers, LVS passes | slice sign-off, slice run 12 |
+| slice static IR drop | <= 0.65% (the slice's share) | 0.81% VDD, 0.79% VSS at 29.6 mW | slice sign-off, slice run 12 |
+| slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, slice run 12 |
+| slice clock skew at its registers | part of 100 ps | 69 ps, insertion 421 ps at SS | slice sign-off, slice run 12 |
+| slice power, peak workload | | 29.6 mW, 9.0 mW of it the SRAMs at the specified figures | slice sign-off, slice run 12 |
+| top setup slack after tree | >= 0 | +0.1 ps | top run 12, 53cb245 |
+| top hold slack after tree | >= 0 | -80.7 ps at SS on scan inputs, top registers 653 to 820 ps apart | top run 12, 53cb245 |
 | skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for both routed levels) | |
-| static IR drop, both levels added | < 3% at 1.25 x peak | not run | |
-| idle power | <= 15% of peak | not run | |
+| static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top); the slice alone 0.81% at peak | |
+| idle power | <= 15% of peak | not run (waits for the top) | |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
 | hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
 | lanes | 4 to 8 | 4 | bench `workload`, d21d6ed |
-| slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 63,712 mapped cells with buffers and ties (Yosys) | slice run 12 synthesis, 34a9140 |
-| top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 11 synthesis, d21d6ed |
-| placed cells, block | about 111,000 planned | 4 x 63,731 + 56,044 = 310,968 | slice run 12, top run 10 |
+| slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 12 |
+| top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
+| placed cells, block | about 111,000 planned | 4 x 73,891 + 58,000 (placed top) = about 353,600 | slice run 12, top run 12 |
 | SLVT share of instances | <= 28% | 2.9% (slice, placed) | slice run 12 |
-| mutants, top and slice | 85% all, 70% control | top 29 of 30 and 19 of 20, slice 26 of 30 and 19 of 20 | `make ci`, 04afff2 |
-| coverage, top | 90% lines and branches | 99.2% lines, 98.9% branches | `make ci`, 04afff2 |
+| mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off; `make ci`, 04afff2 |
+| coverage | 90% lines and branches | 99.0% and 99.1% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off; 04afff2 |
 | scan chains | every chain at its stitched length | 85 of 85 through the placed top and slices | `scripts/scan_flush_top.sh`, placed slice run 12 and top run 8 |
 
-The cell count is 2.8 times the plan's estimate. The specification's Sizing
-section gives the counts at both lane counts and where the flops go.
+The cell count is 2.8 times the plan's estimate at synthesis and more after
+the tree, whose hold buffers go mostly to scan inputs. The specification's
+Sizing section gives the counts at both lane counts and where the flops go.
 
-Outline at RTL freeze: slice 139.968 x 209.520 um die at 48% utilization
+Outline at RTL freeze: slice 139.860 x 209.250 um die at 51.9% utilization
 (core W:H 1:1.5), top 600.048 x 333.990 um with 11.952 um channels and a
 120.150 um band. CI's `make ci` passes in a fresh clone (8 passed, 0 failed;
 commit 04afff2).
