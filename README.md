@@ -12,8 +12,8 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 **Status: slice routed and through a full sign-off run, top in its first
 full pass. Neither is signed off.** The slice's `signoff run` ends `SIGNOFF
-FAIL` with 24 checks passed and three failed, all listed in `signoff/pending`
-(`SIGNOFF OPEN` with them): setup and hold slack within 12.4 ps, two router
+FAIL` with 24 checks passed and three failed, each listed in `signoff/pending`
+with its reason: setup and hold slack within 12.4 ps, two router
 markers, and a static drop of 0.81% against the slice's 0.65% share. The
 top has its clock tree (top run 12) and is in global route; it has no routed
 database and no sign-off run yet. The RTL is frozen at commit d21d6ed
