@@ -63,7 +63,7 @@ Sizing section gives the counts at both lane counts and where the flops go.
 Outline at RTL freeze: slice 139.860 x 209.250 um die at 51.9% utilization
 (core W:H 1:1.5), top 600.048 x 333.990 um with 11.952 um channels and a
 120.150 um band. CI's `make ci` passes in a fresh clone (8 passed, 0 failed;
-commit 04afff2).
+commit 2c8e74b, about 15 minutes).
 
 ## RTL freeze
 
