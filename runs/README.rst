@@ -48,6 +48,7 @@ top 9      slice 12 early      clock tree   -146.1   -3,467   n/a      0.10     
 top 10     slice 12 early      clock tree   -72.3    -4,423   n/a      0.10      n/a   n/a          `<top_07_clock_wake.rst>`_
 top 11     slice 12 early      clock tree   -7.1     -15.7    -87.8    0.10      n/a   12,235 um2   `<top_07_clock_wake.rst>`_
 top 12     slice 12 early      clock tree   +0.1     0        -80.7    0.10      n/a   12,352 um2   `<top_07_clock_wake.rst>`_
+top 12     slice 12 early      global route n/a      n/a      n/a      0         n/a   12,352 um2   `<top_07_clock_wake.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

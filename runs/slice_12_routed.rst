@@ -81,3 +81,12 @@ The drop is worst at the north edge, beside the clock buffer of the merge
 buffer's new-row SRAM, where the SRAMs block the rails from M1 to M4 and the
 M5 and M6 straps at 10.8 um are the only feed. Not done: a denser strap
 pitch over the SRAM row, and an ECO that routes its repair.
+
+A repair that keeps every wire was tried on the routed slice in a separate
+session: the kit's LVT, RVT and SLVT cells share their layouts, so swapping
+a cell's threshold changes neither its place nor its wires. Swapping the
+five non-SLVT cells of the worst setup path (``l2q_ready`` into
+``sector_data[250]``) to SLVT took the slice's setup WNS from -13.6 ps to
++1.4 ps in that session. A loop over every failing setup and hold path,
+checking the setup slack after each hold swap, had not finished after 15
+minutes and was stopped; it is not part of the flow yet.

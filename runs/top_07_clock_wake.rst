@@ -69,3 +69,43 @@ passes on overflow::
 The route was stopped, and placement now releases ``scan_en`` and
 ``test_mode`` for the repair, as the slice's does (commit 53cb245). Run 12
 starts again from placement.
+
+Run 12
+------
+
+Run 12 starts from placement with ``scan_en`` and ``test_mode`` buffered.
+After the tree, setup met (+0.1 ps) and hold read -80.7 ps at SS, on a scan
+input whose chain neighbour is clocked 167 ps earlier on the top's gated
+tree::
+
+                      653.1  653.1   clock network delay (propagated)
+                 ...  764.7 v u_return_buffer.landing_lane[3].full[0]$_SDFF_PN0_/SI
+                      820.1  820.1   clock network delay (propagated)
+                              -80.7   slack (VIOLATED)
+
+The registers on the top's own tree spread from about 650 to 1,000 ps,
+because the port FIFOs, crossbars and landing buffers sit behind 54 unit
+clock gates of 256 to 317 registers each, which the builder balances only
+coarsely against the free registers. The global route then removed its
+overflow in 12 extra passes and 28 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2193639        949740           43.30%             0 /  0 /  0
+    M4             2180042        971707           44.57%             0 /  0 /  0
+    Total         12267404       4258991           34.72%             0 /  0 /  0
+
+The electrical repair after it had run 30 minutes without a line of
+progress when the session's time ran short, and the run was stopped there.
+Not done: the repairs after global route, detailed route, the ECO with the
+routed slice's views, GDS and sign-off of the top.
+
+=============================== ============ ============
+Figure                          Run 11 tree  Run 12 tree
+=============================== ============ ============
+WNS (slow corner)               -7.1 ps      +0.1 ps
+hold (fast and slow corners)    -87.8 ps     -80.7 ps
+worst clock-pin slew            224.9 ps     224.9 ps
+cells                           79,233       79,606
+cell area                       12,235 um2   12,352 um2
+global-route overflow           n/a          0
+=============================== ============ ============

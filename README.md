@@ -15,8 +15,9 @@ full pass. Neither is signed off.** The slice's `signoff run` ends `SIGNOFF
 FAIL` with 24 checks passed and three failed, each listed in `signoff/pending`
 with its reason: setup and hold slack within 12.4 ps, two router
 markers, and a static drop of 0.81% against the slice's 0.65% share. The
-top has its clock tree (top run 12) and is in global route; it has no routed
-database and no sign-off run yet. The RTL is frozen at commit d21d6ed
+top has its clock tree and a global route with no overflow (top run 12),
+but its repairs after global route, detailed route and sign-off have not
+run. The RTL is frozen at commit d21d6ed
 (below).
 
 ## Targets and results
@@ -41,6 +42,7 @@ power, is an estimate.
 | slice power, peak workload | | 29.6 mW, 9.0 mW of it the SRAMs at the specified figures | slice sign-off, slice run 12 |
 | top setup slack after tree | >= 0 | +0.1 ps | top run 12, 53cb245 |
 | top hold slack after tree | >= 0 | -80.7 ps at SS on scan inputs, top registers 653 to 820 ps apart | top run 12, 53cb245 |
+| top global-route overflow | 0 | 0, after 12 extra passes (34.7% of the resources) | top run 12, 53cb245 |
 | skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for both routed levels) | |
 | static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top); the slice alone 0.81% at peak | |
 | idle power | <= 15% of peak | not run (waits for the top) | |
