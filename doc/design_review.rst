@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through
 it. Each row below is a case that broke the plan, with what we changed and
 where it is covered. Bench runs are runs of ``dsa_top_tb`` (``+test=NAME``);
 models are the protocol models run by ``make model``. Covers marked as not
-yet run belong to the routed design and its sign-off run.
+yet run belong to the routed top and its sign-off run.
 
 First review
 ------------
@@ -32,7 +32,8 @@ First review
        the first miss can write back random bytes over the size table.
      - high
      - Valid, dirty and LRU bits are flops with a reset.
-     - gate simulation from random starts (not yet run); four-state check
+     - gate simulation from random starts (passes at the slice, sign-off of
+       slice run 12; the top's not yet run); four-state check
        after reset; bench ``reset_core``
    * - 3
      - The slice clock gate opened only on crossbar traffic, so synchronous
@@ -40,7 +41,8 @@ First review
      - high
      - The gate opens on ``clk_wake``, busy, BIST and reset; unit gates open
        in reset too.
-     - gate simulation from random starts (not yet run); bench
+     - gate simulation from random starts (passes at the slice, sign-off of
+       slice run 12; the top's not yet run); bench
        ``registers``
    * - 4
      - CLEAR rewrote its line without a hazard entry, so a WRITE_MASKED right
@@ -83,7 +85,9 @@ First review
      - medium
      - Sign-off reads copies of the SRAM views without power groups and adds
        the specified figure once.
-     - power report of the peak workload at each level (not yet run)
+     - power report of the peak workload at each level (slice: 29.6 mW with
+       9.0 mW of SRAMs at the specified figures, sign-off of slice run 12;
+       top not yet run)
    * - 10
      - A core reset clears the acknowledge and read data of a register read
        that the register side has already seen.
