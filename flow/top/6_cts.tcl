@@ -44,10 +44,23 @@ read_sdc constraints/dsa_top.func.sdc
 report_worst_slack -max
 report_worst_slack -min
 
+# SCAN ORDER ON THE BUILT TREE
+# The top's own chains (64 to 84) visit their flops from the latest clock
+# arrival to the earliest, so that shift paths need few hold buffers.
+source flow/common/scan_order.tcl
+set top_chains {}
+for {set chain 64} {$chain <= 84} {incr chain} {
+  lappend top_chains $chain
+}
+order_chains_by_clock $block $top_chains $build/scan_order.rpt
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one. The scan
-# chains join neighbours on different branches of the gated tree, and their
-# shift paths need hold buffers beyond the repair's usual share of cells.
+# Setup is repaired at the slow corner and hold at the fast one. Hold
+# buffers may take up to half the cells, for the paths between the gated
+# branches of the tree.
 repair_timing -setup -repair_tns 100
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 repair_timing -hold -hold_margin 6 -max_buffer_percent 50

@@ -98,7 +98,7 @@ $(T)/5_place.hash: $(T)/5_1_global_place.odb flow/top/5_place.tcl $(TOP_SDC) $(T
 $(T)/5_place.odb: $(T)/5_place.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/5_place.tcl 2>&1 | tee $(T)/5_place.log
 
-$(T)/6_cts.hash: $(T)/5_place.odb flow/top/6_cts.tcl flow/common/sram_clock.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/6_cts.hash: $(T)/5_place.odb flow/top/6_cts.tcl flow/common/sram_clock.tcl flow/common/scan_order.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/6_cts.odb: $(T)/6_cts.hash
@@ -120,6 +120,7 @@ $(T)/8_eco.hash: $(T)/8_route.odb flow/common/eco.tcl flow/common/extract.tcl $(
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/8_eco.odb: $(T)/8_eco.hash
+	rm -f $(T)/8_eco_swapped.odb
 	EXTRACT_DB=$(T)/8_route.odb EXTRACT_SPEF=$(T)/8_route.spef $(OPENROAD) flow/common/extract.tcl > $(T)/8_route_extract.log 2>&1
 	cmp $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS_EARLY)/dsa_slice.lef
 	$(TOP_FINAL_ENV) TOP_LAYER=M7 ECO_SDC=$(TOP_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(T)/8_eco.log || $(ECO_FAILED)
