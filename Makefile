@@ -126,20 +126,25 @@ $(B)/8_route.odb: $(B)/8_route.hash
 	$(SLICE_ENV) $(OPENROAD) flow/slice/8_route.tcl 2>&1 | tee $(B)/8_route.log
 
 # ECO
-# Where the ECO's repair or routing stops, the routed database goes on
-# unrepaired, with the failure written in the stage's report and log, so that
-# the final timing and sign-off show what is left.
-ECO_FAILED = { echo "ECO FAILED: the routed database goes on unrepaired" | tee -a $(@D)/8_eco.log; \
-  echo "eco_status failed" > $(@D)/8_eco.rpt; cp $(@D)/8_route.odb $@; }
+# Where the ECO's repair or routing stops, the routed database goes on with
+# the threshold swaps made in place (or unrepaired, if it stopped before
+# them), with the failure written in the stage's report and log, so that the
+# final timing and sign-off show what is left.
+ECO_FAILED = { echo "ECO FAILED: the routed database goes on with the threshold swaps alone" | tee -a $(@D)/8_eco.log; \
+  echo "eco_status failed" > $(@D)/8_eco.rpt; if [ -f $(@D)/8_eco_swapped.odb ]; then cp $(@D)/8_eco_swapped.odb $@; else cp $(@D)/8_route.odb $@; fi; }
 
 # The last setup and hold misses are repaired on the routed database, with
-# parasitics extracted in a session of their own.
+# parasitics extracted in a session of their own. The slice takes the
+# threshold swaps only: its routed repair stopped with DRT-1231 on an
+# untouched pin in all three attempts on slice run 12,
+# the last one after 45 minutes, with the neighbours' nets released too.
 $(B)/8_eco.hash: $(B)/8_route.odb flow/common/eco.tcl flow/common/extract.tcl $(SLICE_SDC) $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(B)/8_eco.odb: $(B)/8_eco.hash
+	rm -f $(B)/8_eco_swapped.odb
 	EXTRACT_DB=$(B)/8_route.odb EXTRACT_SPEF=$(B)/8_route.spef $(OPENROAD) flow/common/extract.tcl > $(B)/8_route_extract.log 2>&1
-	$(SLICE_ENV) TOP_LAYER=M6 ECO_SDC=$(SLICE_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(B)/8_eco.log || $(ECO_FAILED)
+	$(SLICE_ENV) TOP_LAYER=M6 ECO_ROUTE=0 ECO_SDC=$(SLICE_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(B)/8_eco.log || $(ECO_FAILED)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 $(B)/9_final.hash: $(B)/8_eco.odb flow/slice/9_final.tcl flow/common/gds_merge.py $(SLICE_SDC) $(OPENROAD_COMMON) FORCE

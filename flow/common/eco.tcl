@@ -22,6 +22,109 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
+# THRESHOLD SWAPS IN PLACE
+# The kit's LVT, RVT and SLVT cells share their layouts but for the implant,
+# so a cell swapped between them keeps its place and its wires. Cells on
+# failing setup paths take SLVT; cells on failing hold paths, other than the
+# flops at either end, take RVT, and a round of those is undone if setup
+# gets worse. The names are gathered before any swap, and each round is
+# timed once, after all of its swaps.
+proc vt_variant {cell flavour} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $cell "_ASAP7_75t_$flavour" swapped]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $swapped] eq "NULL" || [get_lib_cells -quiet */$swapped] eq ""} {
+    return ""
+  }
+  return $swapped
+}
+proc failing_path_cells {delay margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    set path_names {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set name [$inst getName]
+      if {[lsearch -exact $path_names $name] < 0} {
+        lappend path_names $name
+      }
+    }
+    lappend names $path_names
+  }
+  return $names
+}
+# Clock-tree cells keep their flavour: a clock buffer on a path also times
+# every register behind it.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc swap_all {swaps} {
+  set block [ord::get_db_block]
+  foreach {name cell} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+set eco_swaps 0
+for {set round 0} {$round < 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set swaps [dict create]
+  foreach path [failing_path_cells max 0] {
+    foreach name $path {
+      set inst [$block findInst $name]
+      if {[on_clock_net $inst]} continue
+      set cell [[$inst getMaster] getName]
+      set faster [vt_variant $cell SL]
+      if {$faster ne "" && $faster ne $cell} {
+        dict set swaps $name $faster
+      }
+    }
+  }
+  if {![dict size $swaps]} break
+  swap_all $swaps
+  incr eco_swaps [dict size $swaps]
+  puts "eco: setup round $round, [dict size $swaps] cells to SLVT, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+set hold_margin [sta::time_ui_sta 4.0]
+set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < $hold_margin} {incr round} {
+  set swaps [dict create]
+  set undo [dict create]
+  foreach path [failing_path_cells min $hold_margin] {
+    foreach name $path {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock] || [on_clock_net $inst] || [string match *DFF* $cell] || [string match SDF* $cell] || [string match ICG* $cell]} continue
+      set slower [vt_variant $cell R]
+      if {$slower ne "" && $slower ne $cell} {
+        dict set swaps $name $slower
+        dict set undo $name $cell
+      }
+    }
+  }
+  if {![dict size $swaps]} break
+  set hold_floor [sta::worst_slack_cmd min]
+  swap_all $swaps
+  if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_floor} {
+    swap_all $undo
+    puts "eco: hold round $round undone, it cost setup or hold"
+    break
+  }
+  incr eco_swaps [dict size $swaps]
+  puts "eco: hold round $round, [dict size $swaps] cells to RVT, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "eco: $eco_swaps threshold swaps in place, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+write_db $build/8_eco_swapped.odb
+
 # ROUTER MARKERS
 # Nets that the detailed router left with a marker lose their wires too, so
 # that they are routed again from their guides.
@@ -44,10 +147,19 @@ if {[file exists $build/8_route_drc.rpt]} {
 puts "eco: [dict size $marked] nets with router markers"
 
 # REPAIR ON THE ROUTED DATABASE
-# Only when a check fails or a marker is left. Each instance's master and
-# place are noted first, so that the nets of every new, resized or moved cell
-# lose their wires and are routed again, and the rest keep theirs.
-if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
+# Only when setup or hold still fails after the swaps; the marked nets are
+# routed again with it. Each instance's master and place are noted first, so
+# that the nets of every new, resized or moved cell lose their wires and are
+# routed again, and the rest keep theirs.
+# ECO_ROUTE = 0 leaves it out, for a level whose router cannot take it.
+set eco_route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+set routed_repair "not needed"
+if {($setup_before < 0 || $hold_before < 0) && !$eco_route} {
+  set routed_repair "left out (ECO_ROUTE = 0)"
+  puts "eco: the routed repair is left out, setup [format %.1f $setup_before] ps and hold [format %.1f $hold_before] ps stand"
+}
+if {$eco_route && ($setup_before < 0 || $hold_before < 0)} {
+  set routed_repair "done"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -80,18 +192,60 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
   }
   check_placement -verbose
 
+  # The nets of new, resized and moved cells are routed again, and so are
+  # the nets of every cell within a micron of them, whose pin access the
+  # changed cells may block (the router stopped with DRT-1231 on such
+  # untouched pins twice, slice run 12).
   set touched $marked
+  set changed {}
+  set bucket_size [ord::microns_to_dbu 5.0]
+  set buckets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]"
+    dict lappend buckets $key $inst
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend changed $inst
+  }
+  set halo [ord::microns_to_dbu 1.0]
+  set release [dict create]
+  foreach inst $changed {
+    dict set release [$inst getName] $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+      for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+        if {![dict exists $buckets "$bx,$by"]} continue
+        foreach other [dict get $buckets "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          dict set release [$other getName] $other
+        }
+      }
+    }
+  }
+  # A changed cell's nets all go; a neighbour keeps its clock net, since
+  # that would reroute a whole leaf of the tree.
+  set changed_names [lmap inst $changed {$inst getName}]
+  foreach inst [dict values $release] {
+    set kept {POWER GROUND CLOCK}
+    if {[$inst getName] in $changed_names} {
+      set kept {POWER GROUND}
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni $kept} {
         dict set touched [$net getName] $net
       }
     }
   }
+  puts "eco: [llength $changed] cells changed, [dict size $release] cells with their neighbours"
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -99,7 +253,37 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -verbose
-  detailed_route -output_drc $build/8_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+  # The router can stop with DRT-1231 on a pin of a net that was not
+  # touched. That net loses its wires too, and the route is run again, at
+  # most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $build/8_eco_route_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $build/8_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set route_file [open $route_log]
+    set route_text [read $route_file]
+    close $route_file
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have} $route_text all inst_name pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\\" ""] $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: detailed route failed on a pin not found: $message"
+    }
+    set net [$iterm getNet]
+    puts "eco: route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 
   set fill_cells {}
   foreach vt $vt_list {
@@ -115,5 +299,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked]} {
 
 set summary [open $build/8_eco.rpt w]
 puts $summary "eco_status done"
+puts $summary "threshold_swaps $eco_swaps"
+puts $summary "routed_repair $routed_repair"
 close $summary
 write_db $build/8_eco.odb

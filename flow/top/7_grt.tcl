@@ -25,19 +25,32 @@ global_route -verbose -congestion_report_file $build/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 
 # ELECTRICAL REPAIR
-# scan_en is released from case analysis for the repair, as in placement.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion_design.rpt
+# Only where the routed estimate breaks a slew or capacitance limit.
+# The repair itself works on the placement estimate, with 25% margins for
+# the longer routed wires: on the routed one, with 84,000 nets, it had shown
+# no progress after more than half an hour (top run 12). scan_en is released from case analysis for it, as in placement.
+# (The fanout count is left out: sta::max_fanout_violation_count stopped this
+# stage with a segmentation fault in top run 13.)
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "electrical violations on the routed estimate: $drv_count"
+# The incremental router is started before any repair, so that it follows
+# every new net (started after the repair, detailed_placement stopped with a
+# segmentation fault in GlobalRouter::addDirtyNet, top run 13).
+if {$drv_count > 0} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design -slew_margin 25 -cap_margin 25
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion_design.rpt
+}
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 6
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion_timing.rpt
 check_placement -verbose
