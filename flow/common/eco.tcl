@@ -25,9 +25,9 @@ puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold
 # THRESHOLD SWAPS IN PLACE
 # The kit's LVT, RVT and SLVT cells share their layouts but for the implant,
 # so a cell swapped between them keeps its place and its wires. Cells on
-# failing setup paths take SLVT; cells on failing hold paths, other than the
-# flops at either end, take RVT, and a round of those is undone if setup
-# gets worse. The names are gathered before any swap, and each round is
+# failing setup paths take SLVT; cells on failing hold paths, the launching
+# flop among them (a slower clock-to-output) but not the capturing one,
+# take RVT, and a round of those is undone if setup or hold gets worse. The names are gathered before any swap, and each round is
 # timed once, after all of its swaps.
 proc vt_variant {cell flavour} {
   if {![regsub {_ASAP7_75t_(L|R|SL)$} $cell "_ASAP7_75t_$flavour" swapped]} {
@@ -38,15 +38,22 @@ proc vt_variant {cell flavour} {
   }
   return $swapped
 }
+# The cells of each path with less than margin, the capturing cell left out.
 proc failing_path_cells {delay margin} {
   set names {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
     set path_names {}
+    set end_name ""
+    set end_pin [$path_end pin]
+    if {![$end_pin is_top_level_port]} {
+      set end_name [[sta::sta_to_db_inst [$end_pin instance]] getName]
+    }
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port]} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL"} continue
       set name [$inst getName]
+      if {$name eq $end_name} continue
       if {[lsearch -exact $path_names $name] < 0} {
         lappend path_names $name
       }
@@ -55,10 +62,11 @@ proc failing_path_cells {delay margin} {
   }
   return $names
 }
-# Clock-tree cells keep their flavour: a clock buffer on a path also times
-# every register behind it.
+# Clock-tree cells, those that drive a clock net, keep their flavour: a
+# clock buffer on a path also times every register behind it.
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
@@ -78,8 +86,10 @@ for {set round 0} {$round < 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
   foreach path [failing_path_cells max 0] {
     foreach name $path {
       set inst [$block findInst $name]
-      if {[on_clock_net $inst]} continue
       set cell [[$inst getMaster] getName]
+      # Flops keep theirs too: a faster clock-to-output takes hold slack
+      # from every path that they launch.
+      if {[on_clock_net $inst] || [regexp {^(SDF|DFF|ICG)} $cell]} continue
       set faster [vt_variant $cell SL]
       if {$faster ne "" && $faster ne $cell} {
         dict set swaps $name $faster
@@ -101,7 +111,7 @@ for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < $hold_margin} {inc
       set inst [$block findInst $name]
       set master [$inst getMaster]
       set cell [$master getName]
-      if {[$master isBlock] || [on_clock_net $inst] || [string match *DFF* $cell] || [string match SDF* $cell] || [string match ICG* $cell]} continue
+      if {[$master isBlock] || [on_clock_net $inst] || [string match ICG* $cell]} continue
       set slower [vt_variant $cell R]
       if {$slower ne "" && $slower ne $cell} {
         dict set swaps $name $slower
