@@ -130,6 +130,43 @@ for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < $hold_margin} {inc
   incr eco_swaps [dict size $swaps]
   puts "eco: hold round $round, [dict size $swaps] cells to RVT, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
+# Where hold still fails, the capturing flop tries the other flavours, whose
+# hold times differ by a few tenths of a picosecond, and keeps the best one
+# that costs neither setup nor another path's hold.
+set end_pins {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  set end_pin [$path_end pin]
+  if {![$end_pin is_top_level_port]} {
+    lappend end_pins [list [get_full_name $end_pin] [[sta::sta_to_db_inst [$end_pin instance]] getName]]
+  }
+}
+foreach end $end_pins {
+  lassign $end pin_name inst_name
+  set inst [$block findInst $inst_name]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $cell]} continue
+  set pin [get_pins $pin_name]
+  set best_cell $cell
+  set best_slack [get_property $pin slack_min]
+  set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+  set hold_floor [sta::worst_slack_cmd min]
+  foreach flavour {SL L R} {
+    set other [vt_variant $cell $flavour]
+    if {$other eq "" || $other eq $cell} continue
+    swap_all [list $inst_name $other]
+    set slack [get_property $pin slack_min]
+    if {$slack > $best_slack && [sta::worst_slack_cmd max] >= $setup_floor && [sta::worst_slack_cmd min] >= $hold_floor} {
+      set best_cell $other
+      set best_slack $slack
+    }
+  }
+  swap_all [list $inst_name $best_cell]
+  if {$best_cell ne $cell} {
+    incr eco_swaps
+    puts "eco: capturing flop $inst_name to $best_cell, its hold slack [format %.2f $best_slack] ps"
+  }
+}
+
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco: $eco_swaps threshold swaps in place, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"

@@ -47,9 +47,13 @@ if {$drv_count > 0} {
 }
 
 # TIMING REPAIR
-estimate_parasitics -global_routing
+# On the placement estimate too, with 20 ps of setup margin for the routed
+# wires: on the routed estimate, repair_timing had not finished its first
+# pass over 3,112 failing endpoints after 15 minutes (top run 13). What the
+# routed wires still take is left to the ECO's threshold swaps.
+estimate_parasitics -placement
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 20
 repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion_timing.rpt

@@ -1,6 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/slice_views.tcl
-set_thread_count 8
+set_thread_count 10
 set build $::env(BUILD_DIR)
 read_db $build/7_grt.odb
 source $platform_dir/setRC.tcl

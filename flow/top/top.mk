@@ -116,6 +116,9 @@ $(T)/8_route.hash: $(T)/7_grt.odb flow/top/8_route.tcl $(TOP_SDC) $(TOP_OPENROAD
 $(T)/8_route.odb: $(T)/8_route.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/8_route.tcl 2>&1 | tee $(T)/8_route.log
 
+# The top takes the ECO's threshold swaps only (ECO_ROUTE=0): a routed
+# repair means another detailed route of the whole top, about an hour, and
+# the slice's stopped with DRT-1231 every time.
 $(T)/8_eco.hash: $(T)/8_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -123,7 +126,7 @@ $(T)/8_eco.odb: $(T)/8_eco.hash
 	rm -f $(T)/8_eco_swapped.odb
 	EXTRACT_DB=$(T)/8_route.odb EXTRACT_SPEF=$(T)/8_route.spef $(OPENROAD) flow/common/extract.tcl > $(T)/8_route_extract.log 2>&1
 	cmp $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS_EARLY)/dsa_slice.lef
-	$(TOP_FINAL_ENV) TOP_LAYER=M7 ECO_SDC=$(TOP_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(T)/8_eco.log || $(ECO_FAILED)
+	$(TOP_FINAL_ENV) TOP_LAYER=M7 ECO_ROUTE=0 ECO_SDC=$(TOP_SDC) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(T)/8_eco.log || $(ECO_FAILED)
 
 # The slice's layout goes into the top's GDS, read after the kit's cells.
 $(T)/9_final.hash: $(T)/8_eco.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
