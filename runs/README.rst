@@ -37,6 +37,7 @@ slice 12   reset on entry      clock tree   -1.6     -1.6     +4.5     0.10     
 slice 12   reset on entry      global route -10.9    -64.7    +5.5     0         n/a   10,711 um2   `<slice_12_routed.rst>`_
 slice 12   reset on entry      detail route -13.6    -92.2    -8.5     0         2     10,711 um2   `<slice_12_routed.rst>`_
 slice 12   reset on entry      sign-off     -12.4    n/a      -3.9     0         2     10,711 um2   `<slice_12_routed.rst>`_
+slice 12   ECO swaps a1ca673   sign-off     +1.4     0        +0.0     0         2     10,711 um2   `<slice_12_routed.rst>`_
 top 1      pdn slice views     placement    -4,358   -1.0e7   -4,671   0.10      n/a   10,916 um2   `<top_01_slice_clock_arcs.rst>`_
 top 2      pdn slice views     placement    +0.1     0        +4.4     0.10      n/a   10,374 um2   `<top_02_placed.rst>`_
 top 3      pdn slice views     placement    -0.4     -0.4     +4.5     0.10      n/a   10,307 um2   `<top_02_placed.rst>`_
@@ -49,6 +50,8 @@ top 10     slice 12 early      clock tree   -72.3    -4,423   n/a      0.10     
 top 11     slice 12 early      clock tree   -7.1     -15.7    -87.8    0.10      n/a   12,235 um2   `<top_07_clock_wake.rst>`_
 top 12     slice 12 early      clock tree   +0.1     0        -80.7    0.10      n/a   12,352 um2   `<top_07_clock_wake.rst>`_
 top 12     slice 12 early      global route n/a      n/a      n/a      0         n/a   12,352 um2   `<top_07_clock_wake.rst>`_
+top 13     slice 12 early      clock tree   -0.3     -0.3     -65.1    0.10      n/a   12,158 um2   `<top_13_routed.rst>`_
+top 13     slice 12 early      global route -619.2   -433,303 -233.5   0         n/a   12,672 um2   `<top_13_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -16,10 +16,10 @@ dsa_slice,core_area_um2,28889.8
 dsa_slice,die_area_um2,29265.7
 dsa_slice,excepted_endpoints,0
 dsa_slice,exceptions,2
-dsa_slice,hold_slack_ns,-0.007707
+dsa_slice,hold_slack_ns,2e-05
 dsa_slice,period_ns,1.176
-dsa_slice,power_mw,29.5708
-dsa_slice,setup_slack_ns,-0.012443
+dsa_slice,power_mw,29.572
+dsa_slice,setup_slack_ns,0.001435
 dsa_slice,synth_cells,63707
 dsa_slice,timed_endpoints,55172
 dsa_slice,wire_length_um,562107

@@ -90,3 +90,44 @@ five non-SLVT cells of the worst setup path (``l2q_ready`` into
 +1.4 ps in that session. A loop over every failing setup and hold path,
 checking the setup slack after each hold swap, had not finished after 15
 minutes and was stopped; it is not part of the flow yet.
+
+Threshold swaps in the ECO stage
+--------------------------------
+
+The ECO stage now starts with swaps between the kit's LVT, RVT and SLVT
+cells, which share their layouts, so that no wire moves. It gathers the
+cells of every failing path by name before swapping, swaps a whole round at
+once and times it once (``flow/common/eco.tcl``): cells on setup paths take
+SLVT, cells on hold paths take RVT (the launching flop too, never the
+capturing one), a hold round is undone if setup or another path's hold gets
+worse, and cells that drive a clock net keep their flavour. A first version
+took clock buffers on a hold path's launching clock to RVT, and hold went
+from -8.5 to -43.6 ps; a second took the capturing flops, because a path's
+pins are listed from its end. Where hold still fails, the capturing flop
+tries the other two flavours and keeps the best.
+
+On slice run 12's routed database, with its extracted parasitics, the stage
+made 70 swaps (51 cells to SLVT for setup, 16 to RVT for hold, three
+capturing flops)::
+
+    eco: before, setup -13.6 ps, hold -8.5 ps
+    eco: setup round 0, 51 cells to SLVT, setup 1.4 ps
+    eco: hold round 0, 16 cells to RVT, hold -1.4 ps
+    eco: capturing flop u_input.u_beats.entries\[2\]\[16\]$_DFF_P_ to SDFHx1_ASAP7_75t_SL, its hold slack -1.04 ps
+    eco: capturing flop u_input.u_beats.entries\[1\]\[229\]$_DFF_P_ to SDFHx1_ASAP7_75t_R, its hold slack 4.58 ps
+    eco: capturing flop core_reset_n$_DFF_P_ to SDFHx1_ASAP7_75t_R, its hold slack 2.94 ps
+    eco: 70 threshold swaps in place, setup 1.4 ps, hold -1.0 ps
+
+The routed repair after the swaps (90 hold buffers and their nets, plus
+the nets of every cell within a micron of a changed one, 2,377 nets in all)
+stopped a third time with DRT-1231 on the same untouched scan input, in the
+router's second pass after 45 minutes::
+
+    [ERROR DRT-1231] Pin u_merge.g_mask\[5\].rows\[1\]\[6\]$_DFF_P_/SI does not have access point
+
+so the slice's ECO stage leaves the routed repair out (``ECO_ROUTE=0``) and
+the two M4 markers stay. Sign-off on the result (``signoff run
+signoff/dsa_slice.toml --record``) passes slack in all 36 items: setup and
+hold in func and shift mode at SS, TT and FF. The run before the last
+capturing-flop swaps had missed hold by 0.35 ps at FF on one endpoint
+(``req_mask[16]`` into the beat buffer).

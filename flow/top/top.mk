@@ -164,6 +164,11 @@ top-final: $(T)/9_final.odb
 runs/dsa_top_place.png: $(T)/5_place.odb flow/top/image.tcl
 	IMAGE_DB=$(T)/5_place.odb IMAGE_FILE=$@ $(OPENROAD) flow/top/image.tcl 2>&1 | tee $(T)/image.log
 
+# Drawn from the database after global route and its repairs, to show how
+# full the band under the slices is.
+runs/dsa_top_grt.png: $(T)/7_grt.odb flow/top/image.tcl
+	IMAGE_DB=$(T)/7_grt.odb IMAGE_FILE=$@ IMAGE_WIDTH=1000 $(OPENROAD) flow/top/image.tcl > $(T)/image_grt.log 2>&1
+
 clean-top:
 	rm -rf $(T)
 

@@ -10,39 +10,43 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed: SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: slice routed and through a full sign-off run, top in its first
-full pass. Neither is signed off.** The slice's `signoff run` ends `SIGNOFF
-FAIL` with 24 checks passed and three failed, each listed in `signoff/pending`
-with its reason: setup and hold slack within 12.4 ps, two router
-markers, and a static drop of 0.81% against the slice's 0.65% share. The
-top has its clock tree and a global route with no overflow (top run 12),
-but its repairs after global route, detailed route and sign-off have not
-run. The RTL is frozen at commit d21d6ed
-(below).
+**Status: slice routed with its timing signed off; top through global
+route, not routed. Neither level is signed off.** After the ECO stage's
+threshold swaps, the slice's `signoff run` passes slack in all 36 items
+(setup and hold, func and shift, SS, TT and FF) and every other check but
+two, each listed in `signoff/pending` with its reason: two router markers at
+SRAM pins and a static drop of 0.81% against the slice's 0.65% share. The
+top (run 13) has its clock tree with the scan chains reordered by clock
+arrival and a global route without overflow, but on the routed estimate it
+misses setup by 619 ps and hold by 234 ps: the 120 um band under the slices
+is congested where the request crossbar's lanes meet, and its nets take
+long detours. Its detailed route, ECO, GDS and sign-off have not run. The
+RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
 
 Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
-`signoff run signoff/dsa_slice.toml` on slice run 12 (commit 34a9140 for the
-slice's RTL and flow to routing, ab80d44 for the ECO and final stages). The
-SRAMs have typical views only, so every figure on an SRAM path, and the SRAM
-power, is an estimate.
+`signoff run signoff/dsa_slice.toml --record` on slice run 12 (commit 34a9140
+for the slice's RTL and flow to routing, a1ca673 for the ECO stage's
+threshold swaps and the final stage). The SRAMs have typical views only, so
+every figure on an SRAM path, and the SRAM power, is an estimate.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| slice setup slack, every mode and corner | >= 0 | -12.4 ps at SS, 11 endpoints (TT +133.5 ps, FF +201.0 ps) | slice sign-off, slice run 12 |
-| slice hold slack, every mode and corner | >= 0 | -7.7 ps at SS, -4.1 ps at TT, -3.9 ps at FF | slice sign-off, slice run 12 |
+| slice setup slack, every mode and corner | >= 0 | met at SS, TT and FF in func and shift mode (36 of 36 slack items) | slice sign-off, slice run 12, a1ca673 |
+| slice hold slack, every mode and corner | >= 0 | met at SS, TT and FF in func and shift mode | slice sign-off, slice run 12, a1ca673 |
 | slice routing | no marker, no open or short | 2 M4 spacing markers at two SRAM pins | slice sign-off, slice run 12 |
 | slice DRC and LVS | clean | DRC 0 beyond the stock block's markers, LVS passes | slice sign-off, slice run 12 |
 | slice static IR drop | <= 0.65% (the slice's share) | 0.81% VDD, 0.79% VSS at 29.6 mW | slice sign-off, slice run 12 |
 | slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, slice run 12 |
 | slice clock skew at its registers | part of 100 ps | 69 ps, insertion 421 ps at SS | slice sign-off, slice run 12 |
 | slice power, peak workload | | 29.6 mW, 9.0 mW of it the SRAMs at the specified figures | slice sign-off, slice run 12 |
-| top setup slack after tree | >= 0 | +0.1 ps | top run 12, 53cb245 |
-| top hold slack after tree | >= 0 | -80.7 ps at SS on scan inputs, top registers 653 to 820 ps apart | top run 12, 53cb245 |
-| top global-route overflow | 0 | 0, after 12 extra passes (34.7% of the resources) | top run 12, 53cb245 |
+| top setup slack after tree | >= 0 | -0.3 ps | top run 13, bee3582 |
+| top hold slack after tree | >= 0 | -65.1 ps, on input ports whose flops sit on late leaves | top run 13, bee3582 |
+| top global-route overflow | 0 | 0, after 10 extra passes | top run 13, a1ca673 |
+| top setup and hold on the routed estimate | >= 0 | setup -619.2 ps (TNS -433 ns), hold -233.5 ps, clock-pin slew 460.7 ps | top run 13, a1ca673 |
 | skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for both routed levels) | |
 | static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top); the slice alone 0.81% at peak | |
 | idle power | <= 15% of peak | not run (waits for the top) | |
@@ -53,7 +57,7 @@ power, is an estimate.
 | slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 12 |
 | top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
 | placed cells, block | about 111,000 planned | 4 x 73,891 + 58,000 (placed top) = about 353,600 | slice run 12, top run 12 |
-| SLVT share of instances | <= 28% | 2.9% (slice, placed) | slice run 12 |
+| SLVT share of instances | <= 28% | 3.6% (slice, final: 2,690 of 73,891) | `scripts/vt_share.py build/slice/9_final.v`, slice run 12, a1ca673 |
 | mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off; `make ci`, 04afff2 |
 | coverage | 90% lines and branches | 99.0% and 99.1% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off; 04afff2 |
 | scan chains | every chain at its stitched length | 85 of 85 through the placed top and slices | `scripts/scan_flush_top.sh`, placed slice run 12 and top run 8 |
@@ -141,10 +145,20 @@ both levels.
 - A four-state Icarus run of traffic showed the slice's read-return row
   strobe going unknown at the first row of a cleared tile; the two-state
   bench passes from zero and from random starts. Not yet traced.
-- The scan chains are stitched by placement before the clock tree, so chain
-  neighbours sit on different gated branches and their shift paths take
-  about 7,200 hold buffers in each slice and more at the top. Stitching again
-  by clock leaf after the tree was not tried.
+- The scan chains are stitched by placement before the clock tree. The
+  top's tree stage reorders its own 21 chains by clock arrival (top run 13),
+  which cut its hold buffers from 18,075 to 15,407; the slice's chains are
+  not reordered yet and take about 7,200 hold buffers a slice. Most scan
+  hops need a buffer even on one leaf, since the fast corner's
+  clock-to-output is shorter than the hold uncertainty, margin and scan
+  input hold time together.
+- The top's band under the slices is congested where the request
+  crossbar's lanes meet: global route clears its overflow only by detours,
+  and the routed estimate misses setup by 619 ps (top run 13). The top
+  needs a floorplan change before detailed routing.
+- The ECO stage cannot route a repair: the router stopped with DRT-1231 on
+  an untouched pin in all three attempts on the slice, so both levels take
+  threshold swaps only, and the slice's two M4 markers stay.
 - A request at any port opens every slice's clock gate (the `clk_wake`
   term that needs no arbitration), which costs clock power in slices that
   are not addressed while traffic runs. Idle power is not affected.
