@@ -77,8 +77,9 @@ First review
      - Chain counts follow synthesis: 16 chains in each slice, 20 on
        ``clk`` and 1 on
        ``reg_clk`` at the top.
-     - scan flush of every chain (not yet written); floorplan check (chain
-       lengths)
+     - scan flush of every chain (``scripts/scan_flush_top.sh``: 85 of 85
+       chains at their stitched length through the placed top and slices);
+       floorplan check (chain lengths)
    * - 9
      - The kit's SRAM Liberty carries clock energy and leakage, so adding the
        specified SRAM power on top counts it twice.

@@ -68,8 +68,8 @@ Sizing section gives the counts at both lane counts and where the flops go.
 
 Outline at RTL freeze: slice 139.860 x 209.250 um die at 51.9% utilization
 (core W:H 1:1.5), top 600.048 x 333.990 um with 11.952 um channels and a
-120.150 um band. CI's `make ci` passes in a fresh clone (8 passed, 0 failed;
-commit 2c8e74b, about 15 minutes).
+120.150 um band. CI's `make ci` passes in a fresh clone with an empty home folder (8
+passed, 0 failed; commit d117888, about 17 minutes).
 
 ## RTL freeze
 
@@ -91,7 +91,8 @@ test.
 | `make top-final` | the top on the slice's views, to its routed database and GDS |
 | `make handoff` | GDS, LEF, Liberty at every corner, netlist, SPEF and SDC of both levels, in `build/handoff` |
 | `make signoff` | both levels to GDS, sign-off at each level, then the project's own checks (`build/signoff_all/summary.txt`) |
-| `make runs/dsa_slice_route.png` | layout picture of the routed slice, from its GDS |
+| `make runs/dsa_slice_route.png` | layout picture of the routed slice, from its final database |
+| `make runs/dsa_top_grt.png` | picture of the top after global route and its repairs |
 
 The flow is our own Yosys and OpenROAD Tcl, one script a stage under
 `flow/`: synthesis, floorplan, power grid, scan, global placement,
