@@ -120,4 +120,23 @@ density target (the cells' share of the rows plus 15 points, at least 0.6)
 lets the placer pile them up locally. A lower target for the top, or
 routability-driven placement, is the next step to try.
 
+A probe judged it at global route, outside the flow: global placement again
+from run 13's scan database with the density target at 0.35, against run
+13's own global placement (0.6), each routed globally with ten extra passes
+and timed with ideal clocks, before any repair:
+
+=============================== ============ ============
+Figure                          density 0.6  density 0.35
+=============================== ============ ============
+WNS, routed estimate            -1,276.9 ps  -492.7 ps
+TNS, routed estimate            -1,167 ns    -479 ns
+WNS, placement estimate         -402.5 ps    -221.2 ps
+wirelength                      2,663 mm     2,511 mm
+overflow after 10 extra passes  1            2
+=============================== ============ ============
+
+Spreading the band's cells more than halves the routed-estimate miss and
+shortens the wires, though a little overflow is left; the next top run
+starts from global placement with the lower target.
+
 .. image:: dsa_top_grt.png
