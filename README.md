@@ -37,12 +37,12 @@ every figure on an SRAM path, and the SRAM power, is an estimate.
 |---|---|---|---|
 | slice setup slack, every mode and corner | >= 0 | met at SS, TT and FF in func and shift mode (36 of 36 slack items) | slice sign-off, slice run 12, a1ca673 |
 | slice hold slack, every mode and corner | >= 0 | met at SS, TT and FF in func and shift mode | slice sign-off, slice run 12, a1ca673 |
-| slice routing | no marker, no open or short | 2 M4 spacing markers at two SRAM pins | slice sign-off, slice run 12 |
-| slice DRC and LVS | clean | DRC 0 beyond the stock block's markers, LVS passes | slice sign-off, slice run 12 |
-| slice static IR drop | <= 0.65% (the slice's share) | 0.81% VDD, 0.79% VSS at 29.6 mW | slice sign-off, slice run 12 |
-| slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, slice run 12 |
-| slice clock skew at its registers | part of 100 ps | 69 ps, insertion 421 ps at SS | slice sign-off, slice run 12 |
-| slice power, peak workload | | 29.6 mW, 9.0 mW of it the SRAMs at the specified figures | slice sign-off, slice run 12 |
+| slice routing | no marker, no open or short | 2 M4 spacing markers at two SRAM pins | slice sign-off, slice run 12, a1ca673 |
+| slice DRC and LVS | clean | DRC 0 beyond the stock block's markers, LVS passes | slice sign-off, slice run 12, a1ca673 |
+| slice static IR drop | <= 0.65% (the slice's share) | 0.81% VDD, 0.79% VSS at 29.6 mW | slice sign-off, slice run 12, a1ca673 |
+| slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, slice run 12, a1ca673 |
+| slice clock skew at its registers | part of 100 ps | 69 ps, insertion 421 ps at SS | slice sign-off, slice run 12, a1ca673 |
+| slice power, peak workload | | 29.6 mW, 9.0 mW of it the SRAMs at the specified figures | slice sign-off, slice run 12, a1ca673 |
 | top setup slack after tree | >= 0 | -0.3 ps | top run 13, bee3582 |
 | top hold slack after tree | >= 0 | -65.1 ps, on input ports whose flops sit on late leaves | top run 13, bee3582 |
 | top global-route overflow | 0 | 0, after 10 extra passes | top run 13, a1ca673 |
@@ -54,12 +54,12 @@ every figure on an SRAM path, and the SRAM power, is an estimate.
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
 | hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
 | lanes | 4 to 8 | 4 | bench `workload`, d21d6ed |
-| slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 12 |
+| slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 12, a1ca673 |
 | top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
 | placed cells, block | about 111,000 planned | 4 x 73,891 + 58,000 (placed top) = about 353,600 | slice run 12, top run 12 |
 | SLVT share of instances | <= 28% | 3.6% (slice, final: 2,690 of 73,891) | `scripts/vt_share.py build/slice/9_final.v`, slice run 12, a1ca673 |
-| mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off; `make ci`, 04afff2 |
-| coverage | 90% lines and branches | 99.0% and 99.1% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off; 04afff2 |
+| mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off, a1ca673; `make ci`, 04afff2 |
+| coverage | 90% lines and branches | 99.0% and 99.1% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off, a1ca673; `make ci`, 04afff2 |
 | scan chains | every chain at its stitched length | 85 of 85 through the placed top and slices | `scripts/scan_flush_top.sh`, placed slice run 12 and top run 8 |
 
 The cell count is 2.8 times the plan's estimate at synthesis and more after
