@@ -135,8 +135,31 @@ wirelength                      2,663 mm     2,511 mm
 overflow after 10 extra passes  1            2
 =============================== ============ ============
 
-Spreading the band's cells more than halves the routed-estimate miss and
-shortens the wires, though a little overflow is left; the next top run
-starts from global placement with the lower target.
+The probe then went on through the flow's placement and tree stages (same
+scripts, own folder) and both trees were routed globally the same way,
+without the repairs that follow global route:
+
+=================================== ============ ============
+Figure                              density 0.6  density 0.35
+=================================== ============ ============
+placed WNS (placement estimate)     -4.8 ps      +0.1 ps
+placed cells                        57,996       56,490
+tree: setup / hold (placement est.) -0.3 / -65.1 -4.2 / -64.4 ps
+tree: cells                         76,943       74,533
+routed estimate: WNS                -746.3 ps    -388.8 ps
+routed estimate: TNS                -264 ns      -209 ns
+routed estimate: hold WNS           -333.9 ps    -346.9 ps
+routed estimate: clock-pin slew     360.0 ps     317.8 ps
+wirelength                          2,639 mm     2,511 mm
+overflow after 10 extra passes      0            26
+=================================== ============ ============
+
+Spreading the band's cells halves the worst miss and shortens the wires,
+but it does not close the gap between the placement estimate and the
+routed one, and it leaves overflow. The clock-pin slew on the routed
+estimate (318 to 360 ps, against 225 ps on the placement estimate) says the
+tree's wires are slower than the M5 figure that the tree was built with.
+The next top run needs both a lower density and a tree built for the
+layers that its wires get; neither is in the flow yet.
 
 .. image:: dsa_top_grt.png

@@ -156,9 +156,11 @@ both levels.
 - The top's band under the slices is congested where the request
   crossbar's lanes meet: global route clears its overflow only by detours,
   and the routed estimate misses setup by 619 ps (top run 13). The top
-  needs a placement change before detailed routing: a probe at a density
-  target of 0.35 instead of 0.6 took the unrepaired routed-estimate WNS from
-  -1,277 to -493 ps (runs/top_13_routed.rst).
+  needs a placement and clock-tree change before detailed routing: a probe
+  at a density target of 0.35 instead of 0.6 took the routed-estimate WNS
+  after the tree from -746 to -389 ps, with 26 tracks of overflow left, and
+  the tree's clock-pin slew reads 318 to 360 ps on the routed estimate
+  against 225 ps on the placement one (runs/top_13_routed.rst).
 - The ECO stage cannot route a repair: the router stopped with DRT-1231 on
   an untouched pin in all three attempts on the slice, so both levels take
   threshold swaps only, and the slice's two M4 markers stay.
