@@ -3,7 +3,7 @@ source flow/top/slice_views.tcl
 set build $::env(BUILD_DIR)
 read_db $build/4_scan.odb
 read_sdc constraints/dsa_top.func.sdc
-source $platform_dir/setRC.tcl
+source flow/top/wire_rc.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -24,7 +24,13 @@ foreach port {scan_en test_mode} {
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The target density leaves 15 points above the cells' share of the free rows.
+# The target density leaves 15 points above the cells' share of the free rows,
+# and at least 0.35. With a floor of 0.6 (top run 13) the placer packed the
+# cells into a strip some 20 um deep under the slices' pins while the band
+# was 17% full, and the global route's detours there cost 619 ps of setup;
+# a probe at 0.35 halved the routed-estimate miss after the tree.
+# Routability-driven placement inflates the cells where the estimated
+# demand for tracks runs highest, which is the same strip.
 set free_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -37,9 +43,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set density [expr {min(0.9, max(0.6, $cell_area / $free_area + 0.15))}]
+set density [expr {min(0.9, max(0.35, $cell_area / $free_area + 0.15))}]
 puts "placement density [format %.2f $density] for cells at [format %.1f [expr {100 * $cell_area / $free_area}]]% of the rows"
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 # CLOCK DOMAINS OF THE FLOPS
 # A flop's domain is the clock port found by walking back from its CLK pin

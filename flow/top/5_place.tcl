@@ -3,7 +3,7 @@ source flow/top/slice_views.tcl
 set build $::env(BUILD_DIR)
 read_db $build/5_1_global_place.odb
 read_sdc constraints/dsa_top.func.sdc
-source $platform_dir/setRC.tcl
+source flow/top/wire_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

@@ -4,12 +4,11 @@ set_thread_count 6
 set build $::env(BUILD_DIR)
 read_db $build/5_place.odb
 read_sdc constraints/dsa_top.func.sdc
-source $platform_dir/setRC.tcl
+source flow/top/wire_rc.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # CLOCK WIRES
-set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SRAM CLOCK PINS

@@ -3,8 +3,7 @@ source flow/top/slice_views.tcl
 set_thread_count 10
 set build $::env(BUILD_DIR)
 read_db $build/7_grt.odb
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/top/wire_rc.tcl
 set block [ord::get_db_block]
 
 # CONSTRAINTS

@@ -86,31 +86,31 @@ $(T)/4_scan.hash: $(T)/3_pdn.odb flow/top/4_scan.tcl $(TOP_OPENROAD_COMMON) FORC
 $(T)/4_scan.odb: $(T)/4_scan.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/4_scan.tcl 2>&1 | tee $(T)/4_scan.log
 
-$(T)/5_1_global_place.hash: $(T)/4_scan.odb flow/top/5_1_global_place.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/5_1_global_place.hash: $(T)/4_scan.odb flow/top/5_1_global_place.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/5_1_global_place.odb: $(T)/5_1_global_place.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/5_1_global_place.tcl 2>&1 | tee $(T)/5_1_global_place.log
 
-$(T)/5_place.hash: $(T)/5_1_global_place.odb flow/top/5_place.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/5_place.hash: $(T)/5_1_global_place.odb flow/top/5_place.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/5_place.odb: $(T)/5_place.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/5_place.tcl 2>&1 | tee $(T)/5_place.log
 
-$(T)/6_cts.hash: $(T)/5_place.odb flow/top/6_cts.tcl flow/common/sram_clock.tcl flow/common/scan_order.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/6_cts.hash: $(T)/5_place.odb flow/top/6_cts.tcl flow/common/sram_clock.tcl flow/common/scan_order.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/6_cts.odb: $(T)/6_cts.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/6_cts.tcl 2>&1 | tee $(T)/6_cts.log
 
-$(T)/7_grt.hash: $(T)/6_cts.odb flow/top/7_grt.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/7_grt.hash: $(T)/6_cts.odb flow/top/7_grt.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/7_grt.odb: $(T)/7_grt.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/7_grt.tcl 2>&1 | tee $(T)/7_grt.log
 
-$(T)/8_route.hash: $(T)/7_grt.odb flow/top/8_route.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/8_route.hash: $(T)/7_grt.odb flow/top/8_route.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/8_route.odb: $(T)/8_route.hash
