@@ -1,6 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/slice_views.tcl
-set_thread_count 6
+set_thread_count 8
 set build $::env(BUILD_DIR)
 read_db $build/6_cts.odb
 source flow/top/wire_rc.tcl
@@ -14,6 +14,24 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/dsa_top.func.sdc
 
+# ELECTRICAL REPAIR BEFORE THE ROUTE
+# The tree stage has repaired setup and hold on the placement estimate, with
+# the top's signal wires at 1.2 times the kit's figures. What is left here
+# is electrical repair, on the same estimate with 25% margins for the longer
+# routed wires, ahead of a single global route. No repair runs with the
+# incremental router open: in top run 14, repair_timing with the router
+# started spent over 20 minutes in its first pass, recomputing every delay
+# after each move, and in top run 13 a repair made before starting the
+# router stopped the following placement with a segmentation fault. Setup
+# and hold left on the routed estimate go to the ECO's threshold swaps.
+# scan_en is released from case analysis for the repair, as in placement.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 25
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 # A quarter of the tracks on M2 to M7 is held back for the detailed router.
 # M8 and M9 carry only the supply mesh.
@@ -21,42 +39,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -verbose -congestion_report_file $build/7_grt_congestion.rpt
-estimate_parasitics -global_routing
-
-# ELECTRICAL REPAIR
-# Only where the routed estimate breaks a slew or capacitance limit.
-# The repair itself works on the placement estimate, with 25% margins for
-# the longer routed wires: on the routed one, with 84,000 nets, it had shown
-# no progress after more than half an hour (top run 12). scan_en is released from case analysis for it, as in placement.
-# (The fanout count is left out: sta::max_fanout_violation_count stopped this
-# stage with a segmentation fault in top run 13.)
-set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "electrical violations on the routed estimate: $drv_count"
-# The incremental router is started before any repair, so that it follows
-# every new net (started after the repair, detailed_placement stopped with a
-# segmentation fault in GlobalRouter::addDirtyNet, top run 13).
-if {$drv_count > 0} {
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -placement
-  repair_design -slew_margin 25 -cap_margin 25
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion_design.rpt
-}
-
-# TIMING REPAIR
-# On the placement estimate too, with 20 ps of setup margin for the routed
-# wires: on the routed estimate, repair_timing had not finished its first
-# pass over 3,112 failing endpoints after 15 minutes (top run 13). What the
-# routed wires still take is left to the ECO's threshold swaps.
-estimate_parasitics -placement
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 20
-repair_timing -hold -hold_margin 6
-detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion_timing.rpt
-check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
