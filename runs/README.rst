@@ -52,6 +52,9 @@ top 12     slice 12 early      clock tree   +0.1     0        -80.7    0.10     
 top 12     slice 12 early      global route n/a      n/a      n/a      0         n/a   12,352 um2   `<top_07_clock_wake.rst>`_
 top 13     slice 12 early      clock tree   -0.3     -0.3     -65.1    0.10      n/a   12,158 um2   `<top_13_routed.rst>`_
 top 13     slice 12 early      global route -619.2   -433,303 -233.5   0         n/a   12,672 um2   `<top_13_routed.rst>`_
+top 14     slice 12 early      placement    -108.7   -12,245  -148.1   0.10      n/a   10,744 um2   `<top_14_routed.rst>`_
+top 14     slice 12 early      clock tree   -165.6   -185,086 -66.5    0.10      n/a   12,515 um2   `<top_14_routed.rst>`_
+top 14     slice 12 early      global route -252.8   -104,190 -84.8    0         n/a   12,786 um2   `<top_14_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

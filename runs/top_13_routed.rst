@@ -111,7 +111,8 @@ alone near half an hour and the whole route at two hours or more. It was
 stopped there, since the floorplan has to change first.
 
 The picture of the database after global route (``runs/dsa_top_grt.png``,
-made by ``make runs/dsa_top_grt.png``) shows where the demand comes from:
+made by ``make runs/dsa_top_grt.png``; the committed picture is now top run
+14's, and run 13's is described here) showed where the demand comes from:
 the top's cells are packed into a strip some 20 um deep along the slices'
 south edges, where the slices' pins are, and into the depth-test ports'
 corner on the west edge, while most of the band below is empty. The band
@@ -162,4 +163,3 @@ tree's wires are slower than the M5 figure that the tree was built with.
 The next top run needs both a lower density and a tree built for the
 layers that its wires get; neither is in the flow yet.
 
-.. image:: dsa_top_grt.png

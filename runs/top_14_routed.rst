@@ -1,0 +1,130 @@
+Top run 14: lower placement density, wire model from the global route, detailed route
+=======================================================================================
+
+Run 14 starts from top run 13's scan database (RTL d21d6ed, slice run 12's
+early views) and changes the stages from global placement on. It answers
+top run 13's finding (``runs/top_13_routed.rst``): on the routed estimate
+run 13 missed setup by 619.2 ps and hold by 233.5 ps, because its cells
+were packed into a strip under the slices' pins and the global route's
+detours there were long.
+
+Wire model
+----------
+
+A short script read run 13's ``7_grt.odb``, whose global-route guides the
+database keeps, and compared each net's wire capacitance on the placement
+estimate with the one on the global route's estimate (slow corner)::
+
+    nets                         all      < 2 fF    2-5 fF    5-10 fF   > 10 fF
+    median ratio, routed/placed  1.15     1.46      1.10      1.12      1.46
+    90th percentile                       2.58      1.25      2.15      2.01
+    total wire capacitance       0.298 nF placed, 0.424 nF routed (1.42x)
+
+    clock nets (1,940)           median 1.20, total 1.36x,
+                                 up to 7.4x on the request crossbar's gated leaves
+
+The largest ratios were on clock leaves behind the request crossbar's and
+the L2 port's clock gates (5.2 fF estimated, 38.5 fF routed on
+``clknet_leaf_25_u_request_xbar.slice_lane[1].u_beat.gated_clk``): detours
+through the crowded band, which explain the routed estimate's 320 ps of
+clock skew between the response skid buffers (446 ps) and the request data
+registers (768 ps) on run 13's worst hold path.
+
+The top's stages from global placement to detailed route now source
+``flow/top/wire_rc.tcl``: the kit's averaged signal figures times 1.2 on
+the placement estimate (the ratio left once the band's detours are gone is
+about 1.1 on mid-sized nets; the remainder is a margin), and the clock
+wires at M4's figures, the lowest and slowest layer that the tree may use,
+in place of M5's.
+
+Placement
+---------
+
+Global placement takes a density target of the cells' share of the rows
+plus 15 points with a floor of 0.35 (0.6 before), and is routability
+driven. The cells take 14.1% of the rows, so the target is 0.35. The
+placer's routability loop ran its 16 rounds and ended on its lowest
+estimated congestion (weighted 1.28 in the first round, 1.09 at the end;
+``GPL-0089``, target not reached).
+
+=============================== ============ ============
+Figure                          Top run 13   Top run 14
+=============================== ============ ============
+density target                  0.6          0.35
+placed WNS (own wire model)     -4.8 ps      -108.7 ps
+placed TNS                      n/a          -12.2 ns
+placed cells                    57,996       60,083
+placed cell area                n/a          10,744 um2
+=============================== ============ ============
+
+Run 14's placed slack is read with the 1.2 times signal wires, so the two
+columns are not on one scale. Its worst placed paths are scan inputs of the
+east slice, which the ideal clock times against the slice's 434 ps of
+internal insertion delay; the tree resolves them.
+
+Clock tree
+----------
+
+=============================== ============ ============
+Figure after the tree           Top run 13   Top run 14
+=============================== ============ ============
+WNS (slow corner)               -0.3 ps      -165.6 ps
+TNS                             -0.3 ns      -185.1 ns
+hold WNS                        -65.1 ps     -66.5 ps
+hold buffers                    15,407       12,606
+cells                           76,943       77,709
+cell area                       12,158 um2   12,515 um2
+worst clock-pin slew            224.9 ps     179.1 ps
+=============================== ============ ============
+
+The worst setup path after the tree runs from the response crossbar's skid
+buffer of slice 3, at the east end, to depth-test port 3's response data on
+the west edge: 1,093 ps of logic and wire across the die, launched from a
+leaf at 905 ps and captured at 718 ps. The tree builder left 188 ps between
+those two gated branches; balancing the gated branches of the response
+crossbar, or a register stage on the response path across the die, is
+what this path needs.
+
+Global route
+------------
+
+The stage's first attempt routed in 10 minutes (19 in run 13), with no
+overflow and no extra passes (run 13 needed ten), 2,540 mm of wire
+(2,663 mm) and 163 slew and capacitance violations on the routed estimate
+(958). Its setup repair, run on the placement estimate with the
+incremental router open, then spent over 20 minutes in its first pass: a
+stack sample showed ``rsz::RepairSetup`` recomputing all delays
+(``sta::GraphDelayCalc::findDelays``) after each move. It was stopped. The
+stage now makes its electrical repair first, on the placement estimate
+with 25% margins, and routes once; setup and hold are left to the ECO.
+
+The second attempt made 1,299 buffers and 639 resizes for 1,591 slew and
+1 capacitance violations (the 25% margins count many that the routed wires
+never reach), then routed in 12 minutes with no overflow after 11 extra
+passes. Timed on the global route's estimate (slow corner for setup, fast
+for hold):
+
+=============================== ============ ============
+Figure on the routed estimate   Top run 13   Top run 14
+=============================== ============ ============
+WNS                             -619.2 ps    -252.8 ps
+TNS                             -433 ns      -104 ns
+hold WNS                        -233.5 ps    -84.8 ps
+worst clock-pin slew            460.7 ps     251.2 ps
+cells                           82,573       79,008
+cell area                       12,672 um2   12,786 um2
+wirelength                      2,663 mm     2,564 mm
+track use, M2 / M4 / M6         n/a          48% / 48% / 45%
+=============================== ============ ============
+
+The worst setup path is inside the return buffer, from a landing lane's
+head pointer through 16 cells of logic to another lane's entry register
+(1,160 ps of data path), launched from a leaf at 914.6 ps and captured at
+709.3 ps. As after the tree, most of the miss is the 205 ps between two
+gated branches: the tree builder balances gated against ungated branches
+only coarsely, and the top's registers stand between 700 and 920 ps,
+because the tree balances them against the slices' own 434 ps of
+insertion. The picture (``runs/dsa_top_grt.png``) shows the band's cells
+spread over its whole depth.
+
+.. image:: dsa_top_grt.png
