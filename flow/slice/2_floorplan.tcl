@@ -81,15 +81,20 @@ place_sram [lindex $merge_rams 0] $margin $merge_y MY
 place_sram [lindex $merge_rams 1] [expr {$margin + $width - $merge_width}] $merge_y R0
 
 # Size table stacked on the west edge under the merge buffer, pins east.
-# The tag SRAM goes lowest, nearest the request pins.
+# The tag SRAM goes lowest, nearest the request pins. The SRAMs stand
+# 20 M4 tracks apart: stacked edge to edge, the wire leaving each one's
+# first read-data pin, 0.048 um above its bottom edge, broke M4 spacing
+# against the SRAM below, and 64 router passes did not clear it (slice
+# run 12).
 set table_rams [instances_of fakeram7_128x64]
 set tag_rams [lsearch -all -inline $table_rams *tag*]
 set table_rams [concat $tag_rams [lsearch -all -inline -not $table_rams *tag*]]
 set table_height [ord::dbu_to_microns [[$db findMaster fakeram7_128x64] getHeight]]
-set y [expr {$merge_y - [llength $table_rams] * $table_height}]
+set table_gap 0.96
+set y [expr {$merge_y - [llength $table_rams] * ($table_height + $table_gap)}]
 foreach name $table_rams {
   place_sram $name $margin $y MY
-  set y [expr {$y + $table_height}]
+  set y [expr {$y + $table_height + $table_gap}]
 }
 
 # PINS

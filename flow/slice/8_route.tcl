@@ -1,5 +1,7 @@
 source flow/common/openroad.tcl
-set_thread_count 8
+# Five threads, so that the slice's router shares the machine with the
+# top's (ten); slice run 13 was routed so.
+set_thread_count 5
 set build $::env(BUILD_DIR)
 read_db $build/7_grt.odb
 source $platform_dir/setRC.tcl
