@@ -38,6 +38,10 @@ slice 12   reset on entry      global route -10.9    -64.7    +5.5     0        
 slice 12   reset on entry      detail route -13.6    -92.2    -8.5     0         2     10,711 um2   `<slice_12_routed.rst>`_
 slice 12   reset on entry      sign-off     -12.4    n/a      -3.9     0         2     10,711 um2   `<slice_12_routed.rst>`_
 slice 12   ECO swaps a1ca673   sign-off     +1.4     0        +0.0     0         2     10,711 um2   `<slice_12_routed.rst>`_
+slice 13   SRAM gap, grid      placement    +1.7     0        +4.0     0.10      n/a   9,768 um2    `<slice_13_routed.rst>`_
+slice 13   SRAM gap, grid      clock tree   +1.3     0        -8.1     0.10      n/a   10,720 um2   `<slice_13_routed.rst>`_
+slice 13   SRAM gap, grid      global route -16.7    -23.7    +5.9     0         n/a   10,756 um2   `<slice_13_routed.rst>`_
+slice 13   SRAM gap, grid      sign-off     +4.4     0        +0.7     0         0     10,756 um2   `<slice_13_routed.rst>`_
 top 1      pdn slice views     placement    -4,358   -1.0e7   -4,671   0.10      n/a   10,916 um2   `<top_01_slice_clock_arcs.rst>`_
 top 2      pdn slice views     placement    +0.1     0        +4.4     0.10      n/a   10,374 um2   `<top_02_placed.rst>`_
 top 3      pdn slice views     placement    -0.4     -0.4     +4.5     0.10      n/a   10,307 um2   `<top_02_placed.rst>`_
@@ -55,6 +59,8 @@ top 13     slice 12 early      global route -619.2   -433,303 -233.5   0        
 top 14     slice 12 early      placement    -108.7   -12,245  -148.1   0.10      n/a   10,744 um2   `<top_14_routed.rst>`_
 top 14     slice 12 early      clock tree   -165.6   -185,086 -66.5    0.10      n/a   12,515 um2   `<top_14_routed.rst>`_
 top 14     slice 12 early      global route -252.8   -104,190 -84.8    0         n/a   12,786 um2   `<top_14_routed.rst>`_
+top 14     slice 12 final      detail route -219.0   n/a      -96.9    0         0     12,786 um2   `<top_14_routed.rst>`_
+top 14     slice 12 final      ECO, final   -132.9   -9,504   -85.7    0         0     12,786 um2   `<top_14_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

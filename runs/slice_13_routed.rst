@@ -41,3 +41,38 @@ cells (after global route)      73,891       74,292
 
 The first router passes went as in run 12 (23,423, 2,583 and 1,515
 violations), and the eighth pass ended with none.
+
+Sign-off
+--------
+
+``signoff run signoff/dsa_slice.toml -j 4 --record`` on run 13's
+database, in the run's own build folder, with the two pending rows that
+run 13 answers taken out (the routing and IR checks of a run limited to
+them had reported that nothing failed under those rows):
+SIGNOFF FAIL, 26 checks passed, one failed.
+
+=============================== ============ ============
+Figure (sign-off)               Slice run 12 Slice run 13
+=============================== ============ ============
+setup slack, worst item         +1.4 ps      +4.4 ps (func SS)
+hold slack, worst item          +0.02 ps     +0.74 ps (func FF)
+routing                         2 M4 markers passes
+static drop, VDD / VSS          0.81 / 0.79% 0.33 / 0.32%
+power at the peak workload      29.57 mW     29.66 mW
+clock skew / insertion (SS)     69 / 421 ps  75 / 420 ps
+wire                            562.1 mm     564.0 mm
+electrical                      passes       64 pins over the slew limit
+=============================== ============ ============
+
+The failure is new: 64 input pins at SS (80 at FF) see up to 340 ps of
+slew against the 320 ps limit, on nets of about 84 loads such as
+``net10724``, which a BUFx10 drives with 60 to 74 fF (26 fF of it wire)
+into the size cache's match logic. Run 12 passed the same check with these
+nets just under the limit; the denser grid leaves the router fewer M5 and
+M6 tracks, and their wires came out a little longer. The slice's electrical
+repair works on the global route's estimate with no margin; the next slice
+run gives it a slew margin, so that these nets are split before detailed
+routing. This stands in ``signoff/pending``.
+
+Everything else passed as in run 12, with coverage at 98.95% of lines and
+99.10% of branches and mutants at 86.7% and 95%.

@@ -128,3 +128,65 @@ insertion. The picture (``runs/dsa_top_grt.png``) shows the band's cells
 spread over its whole depth.
 
 .. image:: dsa_top_grt.png
+
+Detailed route
+--------------
+
+The router ran from there on 10 threads: pin access for 67,219 groups,
+then seven passes in 1 h 42 min with 26.6 GB at its peak, and no marker
+left::
+
+    [INFO DRT-0199]   Number of violations = 35758.
+    [INFO DRT-0199]   Number of violations = 4918.
+    [INFO DRT-0199]   Number of violations = 2517.
+    [INFO DRT-0199]   Number of violations = 57.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+
+2,369 mm of wire and 1,132,664 vias; no unrouted net; check_antennas
+found no violation (the kit's LEF has no antenna rules); 266,714 filler
+and decap cells.
+
+ECO and final
+-------------
+
+On the router's own extraction the ECO stage found setup at -219.0 ps and
+hold at -96.9 ps. Its threshold swaps (3,745 in all: 3,385 cells of
+failing setup paths to SLVT in four rounds, 330 cells of failing hold paths
+to RVT, and capturing flops of the remaining hold misses to the best
+flavour) gave::
+
+    eco: before, setup -219.0 ps, hold -96.9 ps
+    eco: setup round 0, 1609 cells to SLVT, setup -130.8 ps
+    eco: setup round 3, 186 cells to SLVT, setup -132.9 ps
+    eco: hold round 0, 246 cells to RVT, hold -87.8 ps
+
+The final stage's extraction then read setup -132.9 ps (TNS -9.5 ns) and
+hold -85.7 ps, and wrote the GDS with the slice's layout merged in
+(222 cells). The SLVT share of the top's instances is 10.81% (8,544 of
+79,008; ``scripts/vt_share.py build/top/9_final.v``).
+
+The worst setup paths after the ECO are depth-test port 3's read select
+into the request data registers (-132.9 ps) and, as at global route, the
+return buffer's head entry into its landing registers (-104.3 ps). The
+worst hold paths are scan hops between flops whose clocks differ by about
+150 ps at the fast corner (``req_data[857]`` at 455.9 ps into
+``req_mask[31]`` at 609.5 ps, -85.7 ps): the chains were reordered and the
+hold buffers placed on the tree's placement estimate, and the routed
+tree's arrivals moved.
+
+What the next top run needs
+---------------------------
+
+Arrivals at the top's registers on run 14's global route, grouped by unit
+(slow corner, a short script on ``7_grt.odb``): the ungated control
+registers (ready and valid flags, order lanes, configuration) sit at 890 to
+955 ps, the gated data registers of the crossbars, ports and return buffer
+at 760 to 860 ps on average, and the slices' clock pins at 368 to 422 ps
+(each slice adds its own 421 ps inside). The 80 to 130 ps between gated and
+ungated branches is most of both the setup and the hold misses. The next
+run needs the gated branches balanced against the ungated ones (delay at
+the gates' outputs after the tree, or a tree built per gate with the
+ungated registers as one more group), hold repair and the scan order done
+on the routed clock, and the slices' new views (slice run 13).

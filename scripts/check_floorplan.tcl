@@ -24,10 +24,17 @@ set target_utilization [setting $floorplan_script target_utilization]
 set aspect [setting $floorplan_script aspect]
 set macro_halo [setting $floorplan_script macro_halo]
 set chain_limit [setting $place_script chain_limit]
+set table_gap [setting $floorplan_script table_gap]
 if {$target_utilization != 0.48} { fail "floorplan aims at utilization $target_utilization, not 0.48" }
 if {$aspect != 1.5} { fail "floorplan aims at W:H 1:$aspect, not 1:1.5" }
 if {$chain_limit > 1000} { fail "chains may hold $chain_limit flops, more than 1000" }
 if {$macro_halo <= 0} { fail "no keep-out around the SRAMs" }
+# The size-table SRAMs stand a whole number of M4 tracks apart, and at
+# least 0.48 um, so that the wire leaving a first read-data pin clears
+# the SRAM below (slice run 12).
+if {$table_gap < 0.48 || abs($table_gap / 0.048 - round($table_gap / 0.048)) > 1e-6} {
+  fail "size-table SRAMs stand $table_gap um apart, not a whole number of M4 tracks of at least 0.48 um"
+}
 set text [read [set channel [open $place_script]]]
 close $channel
 if {![regexp {set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)} $text -> signal_low signal_high clock_low clock_high]} {
@@ -108,12 +115,12 @@ foreach inst $table {
 }
 set stack [lsort -integer -index 0 $stack]
 for {set index 1} {$index < [llength $stack]} {incr index} {
-  if {[lindex $stack $index 0] != [lindex $stack [expr {$index - 1}] 1]} {
-    fail "size-table SRAMs [lindex $stack $index 2] and [lindex $stack [expr {$index - 1}] 2] are not stacked"
+  if {[lindex $stack $index 0] - [lindex $stack [expr {$index - 1}] 1] != [ord::microns_to_dbu $table_gap]} {
+    fail "size-table SRAMs [lindex $stack $index 2] and [lindex $stack [expr {$index - 1}] 2] are not stacked $table_gap um apart"
   }
 }
-if {$north_west ne "" && [lindex $stack end 1] != [[$north_west getBBox] yMin]} {
-  fail "the size-table stack does not meet the north-west merge SRAM"
+if {$north_west ne "" && [[$north_west getBBox] yMin] - [lindex $stack end 1] != [ord::microns_to_dbu $table_gap]} {
+  fail "the size-table stack does not end $table_gap um under the north-west merge SRAM"
 }
 if {[lindex $stack 0 0] - [$core yMin] < [$core dy] / 10} {
   fail "the size-table stack leaves no room for the port logic below it"
