@@ -190,3 +190,30 @@ run needs the gated branches balanced against the ungated ones (delay at
 the gates' outputs after the tree, or a tree built per gate with the
 ungated registers as one more group), hold repair and the scan order done
 on the routed clock, and the slices' new views (slice run 13).
+
+Sign-off
+--------
+
+``signoff run signoff/dsa_top.toml -j 11 --record`` on run 14's final
+database and GDS, with the slices' final views and GDS from slice run 12.
+The checks that had reported when this record was written:
+
+- pass: lock, size, structure, bench, design, placement, grid, crossings,
+  coverage, equiv, rtl, parasitics, corners, macros, power, lvs, mutants.
+- slack: setup -132.9 ps at func SS (350 of 37,094 endpoints, 9.5 ns in
+  all); hold -85.7 ps at FF (5,118 endpoints), -66.6 ps at TT and -56.8 ps
+  at SS, where the worst is ``dt1_req_data[235]`` into a port register on a
+  late leaf.
+- electrical: 329 pins at SS over the 320 ps slew limit, up to 612 ps, all
+  near the top of the list clock gates' test enables (``SE``) on the
+  ``scan_en`` tree: nets of about 60 loads behind BUFx24 repeaters, which
+  the electrical repair sized on the placement estimate.
+- gatesim: 23 of 24; the idle run on the final netlist stops at its first
+  idle cycle because a scan output moved. The chains end on functional
+  flops, so in functional mode each scan output follows its last flop; the
+  RTL ties the scan outputs low, so the RTL bench cannot see it.
+- ir: 3.06% on VDD and 4.59% on VSS against the top's 1.7%, worst inside
+  slices 1 and 0, where the top's only feed is its M7 straps at 10.8 um
+  onto the slices' M6 pins. The slices in this run still have run 12's grid.
+
+Each miss stands in ``signoff/pending`` with its figure.

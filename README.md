@@ -10,54 +10,60 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed: SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: slice routed with its timing signed off; top through global
-route, not routed. Neither level is signed off.** After the ECO stage's
-threshold swaps, the slice's `signoff run` passes slack in all 36 items
-(setup and hold, func and shift, SS, TT and FF) and every other check but
-two, each listed in `signoff/pending` with its reason: two router markers at
-SRAM pins and a static drop of 0.81% against the slice's 0.65% share. The
-top (run 13) has its clock tree with the scan chains reordered by clock
-arrival and a global route without overflow, but on the routed estimate it
-misses setup by 619 ps and hold by 234 ps: the 120 um band under the slices
-is congested where the request crossbar's lanes meet, and its nets take
-long detours. Its detailed route, ECO, GDS and sign-off have not run. The
-RTL is frozen at commit d21d6ed (below).
+**Status: both levels routed, with GDS; neither is signed off.** The top
+(run 14) is routed with no router marker and its GDS holds the slices'
+layouts; after the ECO's threshold swaps it misses setup by 132.9 ps and
+hold by 85.7 ps on extracted parasitics, most of it skew between the tree's
+gated and ungated branches (runs/top_14_routed.rst), and its `signoff run`
+fails on slack, electrical (slew on the clock gates' test enables) and the
+idle gate simulation (a scan output toggles in functional mode), as listed
+below. The slice as built under the top (run 12) passes slack in all 36
+items and stays open on two router markers and IR; the committed slice flow
+(run 13: SRAM stack gaps, denser M5 and M6 straps) clears both (no marker,
+0.33% drop) and passes 26 of 27 checks, with 64 pins over the slew limit
+left. The top has not yet been rebuilt on slice run 13. The RTL is frozen
+at commit d21d6ed (below).
 
 ## Targets and results
 
 Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
-`signoff run signoff/dsa_slice.toml --record` on slice run 12 (commit 34a9140
-for the slice's RTL and flow to routing, a1ca673 for the ECO stage's
-threshold swaps and the final stage). The SRAMs have typical views only, so
-every figure on an SRAM path, and the SRAM power, is an estimate.
+`signoff run signoff/NAME.toml --record`: for the slice on run 12 (commit
+34a9140 to routing, a1ca673 for the ECO and final stages), which the top
+is built on, and on run 13 (commit 0aaf022, the committed slice flow, run
+in a build folder of its own); for the top on run 14 (commit 57ef412 to
+routing, the ECO and final stages unchanged since a1ca673). The SRAMs have
+typical views only, so every figure on an SRAM path, and the SRAM power, is
+an estimate.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| slice setup slack, every mode and corner | >= 0 | met at SS, TT and FF in func and shift mode (36 of 36 slack items) | slice sign-off, slice run 12, a1ca673 |
-| slice hold slack, every mode and corner | >= 0 | met at SS, TT and FF in func and shift mode | slice sign-off, slice run 12, a1ca673 |
-| slice routing | no marker, no open or short | 2 M4 spacing markers at two SRAM pins | slice sign-off, slice run 12, a1ca673 |
-| slice DRC and LVS | clean | DRC 0 beyond the stock block's markers, LVS passes | slice sign-off, slice run 12, a1ca673 |
-| slice static IR drop | <= 0.65% (the slice's share) | 0.81% VDD, 0.79% VSS at 29.6 mW | slice sign-off, slice run 12, a1ca673 |
-| slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, slice run 12, a1ca673 |
-| slice clock skew at its registers | part of 100 ps | 69 ps, insertion 421 ps at SS | slice sign-off, slice run 12, a1ca673 |
-| slice power, peak workload | | 29.6 mW, 9.0 mW of it the SRAMs at the specified figures | slice sign-off, slice run 12, a1ca673 |
-| top setup slack after tree | >= 0 | -0.3 ps | top run 13, bee3582 |
-| top hold slack after tree | >= 0 | -65.1 ps, on input ports whose flops sit on late leaves | top run 13, bee3582 |
-| top global-route overflow | 0 | 0, after 10 extra passes | top run 13, a1ca673 |
-| top setup and hold on the routed estimate | >= 0 | setup -619.2 ps (TNS -433 ns), hold -233.5 ps, clock-pin slew 460.7 ps | top run 13, a1ca673 |
-| skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for both routed levels) | |
-| static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top); the slice alone 0.81% at peak | |
-| idle power | <= 15% of peak | not run (waits for the top) | |
+| slice setup slack, every mode and corner | >= 0 | met in 36 of 36 slack items: +1.4 ps (run 12), +4.4 ps (run 13) | slice sign-off, runs 12 (a1ca673) and 13 (0aaf022) |
+| slice hold slack, every mode and corner | >= 0 | met: +0.02 ps (run 12), +0.74 ps (run 13) | slice sign-off, runs 12 and 13 |
+| slice routing | no marker, no open or short | 2 M4 spacing markers at two SRAM pins (run 12); none (run 13) | slice sign-off, runs 12 and 13 |
+| slice DRC and LVS | clean | DRC 0 beyond the stock block's markers, LVS passes (runs 12 and 13) | slice sign-off, runs 12 and 13 |
+| slice static IR drop | <= 0.65% (the slice's share) | 0.81% VDD, 0.79% VSS (run 12); 0.33% and 0.32% (run 13) | slice sign-off, runs 12 and 13 |
+| slice slew, capacitance | Liberty's and the SDC's limits | pass (run 12); 64 pins at SS up to 340 ps against 320 ps (run 13) | slice sign-off, runs 12 and 13 |
+| slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, runs 12 and 13 |
+| slice clock skew at its registers | part of 100 ps | 69 ps, insertion 421 ps (run 12); 75 ps, 420 ps (run 13) | slice sign-off, runs 12 and 13 |
+| slice power, peak workload | | 29.6 mW (runs 12 and 13), 9.0 mW of it the SRAMs at the specified figures | slice sign-off, runs 12 and 13 |
+| top setup slack, every mode and corner | >= 0 | -132.9 ps (func SS; 350 of 37,094 endpoints miss, TNS -9.5 ns) | top sign-off, top run 14 |
+| top hold slack, every mode and corner | >= 0 | -85.7 ps (FF, a scan hop); -56.8 ps at SS (an input port); 5,118 endpoints miss at FF | top sign-off, top run 14 |
+| top routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers after 7 passes | top run 14, 57ef412 |
+| top slew | 320 ps | 329 pins over at SS, worst 612 ps on clock gates' test enables | top sign-off, top run 14 |
+| top gate simulation | pass | 23 of 24: the idle run sees a scan output toggle in functional mode | top sign-off, top run 14 |
+| skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for the top's full sign-off report) | |
+| static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top's sign-off report); the slice alone 0.33% (run 13) | |
+| idle power | <= 15% of peak | not run (waits for the top's sign-off report) | |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
 | hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
 | lanes | 4 to 8 | 4 | bench `workload`, d21d6ed |
 | slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 12, a1ca673 |
 | top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
-| placed cells, block | about 111,000 planned | 4 x 73,891 + 58,000 (placed top) = about 353,600 | slice run 12, top run 12 |
-| SLVT share of instances | <= 28% | 3.6% (slice, final: 2,690 of 73,891) | `scripts/vt_share.py build/slice/9_final.v`, slice run 12, a1ca673 |
+| placed cells, block | about 111,000 planned | 4 x 73,891 + 79,008 (routed top) = about 374,600 | slice run 12, top run 14 |
+| SLVT share of instances | <= 28% | slice 3.6% (2,690 of 73,891); top 10.81% (8,544 of 79,008) | `scripts/vt_share.py` on each final netlist, slice run 12 (a1ca673), top run 14 (57ef412) |
 | mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off, a1ca673; `make ci`, 04afff2 |
 | coverage | 90% lines and branches | 99.0% and 99.1% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off, a1ca673; `make ci`, 04afff2 |
 | scan chains | every chain at its stitched length | 85 of 85 through the placed top and slices | `scripts/scan_flush_top.sh`, placed slice run 12 and top run 8 |
@@ -153,17 +159,28 @@ both levels.
   hops need a buffer even on one leaf, since the fast corner's
   clock-to-output is shorter than the hold uncertainty, margin and scan
   input hold time together.
-- The top's band under the slices is congested where the request
-  crossbar's lanes meet: global route clears its overflow only by detours,
-  and the routed estimate misses setup by 619 ps (top run 13). The top
-  needs a placement and clock-tree change before detailed routing: a probe
-  at a density target of 0.35 instead of 0.6 took the routed-estimate WNS
-  after the tree from -746 to -389 ps, with 26 tracks of overflow left, and
-  the tree's clock-pin slew reads 318 to 360 ps on the routed estimate
-  against 225 ps on the placement one (runs/top_13_routed.rst).
+- The top's clock tree leaves 80 to 130 ps between its gated and ungated
+  branches (data registers at 760 to 860 ps on average, control registers
+  at 890 to 955 ps, slow corner, top run 14's global route), which is most
+  of the top's setup miss (-132.9 ps) and, with arrivals that moved
+  between the tree's estimate and the routed clock, of its hold miss
+  (-85.7 ps on scan hops). Hold repair and the scan order are done on the
+  tree's placement estimate. (runs/top_14_routed.rst)
+- The top's scan outputs carry the last flop of each chain in functional
+  mode, so the idle gate simulation sees one move (top sign-off, run 14);
+  the RTL drives them low, so the RTL bench cannot see it. Gating each
+  stitched scan output with `scan_en` would hold them still.
+- The top's electrical repair works on the placement estimate only, so the
+  `scan_en` tree to the clock gates' test enables (nets of about 60 loads
+  behind BUFx24 repeaters) keeps up to 612 ps of slew on the routed wires
+  (top sign-off, run 14).
+- Slice run 13's denser grid left 64 pins over the 320 ps slew limit (up
+  to 340 ps), on nets of about 84 loads; the slice's electrical repair at
+  global route has no slew margin.
 - The ECO stage cannot route a repair: the router stopped with DRT-1231 on
   an untouched pin in all three attempts on the slice, so both levels take
-  threshold swaps only, and the slice's two M4 markers stay.
+  threshold swaps only. (The slice's two M4 markers are gone since slice
+  run 13 by a floorplan change, not by the ECO.)
 - A request at any port opens every slice's clock gate (the `clk_wake`
   term that needs no arbitration), which costs clock power in slices that
   are not addressed while traffic runs. Idle power is not affected.
