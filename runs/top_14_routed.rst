@@ -199,7 +199,10 @@ database and GDS, with the slices' final views and GDS from slice run 12.
 The checks that had reported when this record was written:
 
 - pass: lock, size, structure, bench, design, placement, grid, crossings,
-  coverage, equiv, rtl, parasitics, corners, macros, power, lvs, mutants.
+  coverage, equiv, rtl, parasitics, corners, macros, power, lvs, mutants,
+  routing (6 of 6) and drc (3 of 3; the deck ran on 408 of the die's 2,040
+  windows, and 138,031 markers in 15 rules that stock blocks also break
+  were not judged).
 - slack: setup -132.9 ps at func SS (350 of 37,094 endpoints, 9.5 ns in
   all); hold -85.7 ps at FF (5,118 endpoints), -66.6 ps at TT and -56.8 ps
   at SS, where the worst is ``dt1_req_data[235]`` into a port register on a
@@ -215,5 +218,15 @@ The checks that had reported when this record was written:
 - ir: 3.06% on VDD and 4.59% on VSS against the top's 1.7%, worst inside
   slices 1 and 0, where the top's only feed is its M7 straps at 10.8 um
   onto the slices' M6 pins. The slices in this run still have run 12's grid.
+  This run read ``signoff/dsa_top.bumps.toml`` as generated from an earlier
+  floorplan (a die of 600.048 x 333.990 um, 36 bumps a rail); generated
+  again from run 14's grid (599.508 x 333.720 um) it has 33 a rail, and the
+  IR check has not been run with it yet.
+
+The remaining checks (clocks, sdc, constrained, exceptions, levels, goals,
+faults, record) had not reported when this record was written, an hour
+into the run. ``scripts/scan_flush_top.sh build/top/9_final.odb
+build/slice/9_final.odb`` passed: all 85 chains shift through the routed
+top and slices at their stitched lengths.
 
 Each miss stands in ``signoff/pending`` with its figure.

@@ -50,11 +50,12 @@ an estimate.
 | slice power, peak workload | | 29.6 mW (runs 12 and 13), 9.0 mW of it the SRAMs at the specified figures | slice sign-off, runs 12 and 13 |
 | top setup slack, every mode and corner | >= 0 | -132.9 ps (func SS; 350 of 37,094 endpoints miss, TNS -9.5 ns) | top sign-off, top run 14 |
 | top hold slack, every mode and corner | >= 0 | -85.7 ps (FF, a scan hop); -56.8 ps at SS (an input port); 5,118 endpoints miss at FF | top sign-off, top run 14 |
-| top routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers after 7 passes | top run 14, 57ef412 |
+| top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 7 passes; sign-off routing, drc and lvs pass | top run 14, 57ef412; top sign-off |
 | top slew | 320 ps | 329 pins over at SS, worst 612 ps on clock gates' test enables | top sign-off, top run 14 |
 | top gate simulation | pass | 23 of 24: the idle run sees a scan output toggle in functional mode | top sign-off, top run 14 |
 | skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for the top's full sign-off report) | |
-| static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top's sign-off report); the slice alone 0.33% (run 13) | |
+| top static IR drop | <= 1.7% (the top's share) | 3.06% VDD, 4.59% VSS, worst inside slices 0 and 1 (read with a bump file from an earlier floorplan) | top sign-off, top run 14 |
+| static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top's full sign-off report); the slice alone 0.33% (run 13) | |
 | idle power | <= 15% of peak | not run (waits for the top's sign-off report) | |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
@@ -66,16 +67,17 @@ an estimate.
 | SLVT share of instances | <= 28% | slice 3.6% (2,690 of 73,891); top 10.81% (8,544 of 79,008) | `scripts/vt_share.py` on each final netlist, slice run 12 (a1ca673), top run 14 (57ef412) |
 | mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off, a1ca673; `make ci`, 04afff2 |
 | coverage | 90% lines and branches | 99.0% and 99.1% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off, a1ca673; `make ci`, 04afff2 |
-| scan chains | every chain at its stitched length | 85 of 85 through the placed top and slices | `scripts/scan_flush_top.sh`, placed slice run 12 and top run 8 |
+| scan chains | every chain at its stitched length | 85 of 85 through the routed top and slices | `scripts/scan_flush_top.sh build/top/9_final.odb build/slice/9_final.odb`, slice run 12, top run 14 |
 
 The cell count is 2.8 times the plan's estimate at synthesis and more after
 the tree, whose hold buffers go mostly to scan inputs. The specification's
 Sizing section gives the counts at both lane counts and where the flops go.
 
-Outline at RTL freeze: slice 139.860 x 209.250 um die at 51.9% utilization
-(core W:H 1:1.5), top 600.048 x 333.990 um with 11.952 um channels and a
-120.150 um band. CI's `make ci` passes in a fresh clone with an empty home folder (8
-passed, 0 failed; commit d117888, about 17 minutes).
+Outline at RTL freeze: slice 139.860 x 209.250 um die at 52.1% utilization
+after routing (48.0% at the floorplan; core W:H 1:1.5), top 599.508 x
+333.720 um with 11.916 um channels and a 120.150 um band (top run 14's
+floorplan report). CI's `make ci` passes in a fresh clone with an empty home folder (8
+passed, 0 failed; commit 8da3bf8, about 18 minutes).
 
 ## RTL freeze
 
