@@ -61,6 +61,7 @@ top 14     slice 12 early      clock tree   -165.6   -185,086 -66.5    0.10     
 top 14     slice 12 early      global route -252.8   -104,190 -84.8    0         n/a   12,786 um2   `<top_14_routed.rst>`_
 top 14     slice 12 final      detail route -219.0   n/a      -96.9    0         0     12,786 um2   `<top_14_routed.rst>`_
 top 14     slice 12 final      ECO, final   -132.9   -9,504   -85.7    0         0     12,786 um2   `<top_14_routed.rst>`_
+top 14     slice 12 final      sign-off     -132.9   -9,488   -85.7    0         0     12,786 um2   `<top_14_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to
