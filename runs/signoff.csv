@@ -23,3 +23,30 @@ dsa_slice,setup_slack_ns,0.001435
 dsa_slice,synth_cells,63707
 dsa_slice,timed_endpoints,55172
 dsa_slice,wire_length_um,562107
+dsa_top,bench_dirty_miss_cycles,114
+dsa_top,bench_hit_latency_cycles,7
+dsa_top,bench_idle_end_ns,5509
+dsa_top,bench_idle_start_ns,805
+dsa_top,bench_lanes,4
+dsa_top,bench_miss_cycles,112
+dsa_top,bench_partial_tile_cycles,30.53
+dsa_top,bench_read_tile_cycles,15.99
+dsa_top,bench_tile_cycles,16
+dsa_top,bench_window_end_ns,24660.1
+dsa_top,bench_window_start_ns,2761.8
+dsa_top,bench_write_tile_cycles,16
+dsa_top,cell_area_um2,12786.1
+dsa_top,core_area_um2,196055
+dsa_top,die_area_um2,200068
+dsa_top,excepted_endpoints,336
+dsa_top,exceptions,12
+dsa_top,full_tile_lane_cycles,64
+dsa_top,hold_slack_ns,-0.085717
+dsa_top,max_delays_ns,1.176
+dsa_top,partial_tile_lane_cycles,122.12
+dsa_top,period_ns,1.176
+dsa_top,power_mw,137.303
+dsa_top,setup_slack_ns,-0.132919
+dsa_top,synth_cells,45745
+dsa_top,timed_endpoints,77140
+dsa_top,wire_length_um,2.36918e+06

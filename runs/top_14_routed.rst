@@ -223,9 +223,14 @@ The checks that had reported when this record was written:
   again from run 14's grid (599.508 x 333.720 um) it has 33 a rail, and the
   IR check has not been run with it yet.
 
-The remaining checks (clocks, sdc, constrained, exceptions, levels, goals,
-faults, record) had not reported when this record was written, an hour
-into the run. ``scripts/scan_flush_top.sh build/top/9_final.odb
+The run ended after 79 minutes: SIGNOFF FAIL, 23 checks passed (sdc,
+constrained, exceptions and goals among the last), slack, electrical,
+gatesim, ir and clocks failed, and levels is open because the slice's own
+report (run 12) is OPEN. The clocks check finds 171.6 ps of skew at the
+registers with 766 ps of insertion, port registers up to 95.5 ps from the
+mean arrival (309 of 6,741, at most 58.8 ps) and one clock pin at 80.8 ps
+of slew at TT. Power at the peak workload is 137.3 mW, the slices counted
+at their own 29.57 mW each. ``scripts/scan_flush_top.sh build/top/9_final.odb
 build/slice/9_final.odb`` passed: all 85 chains shift through the routed
 top and slices at their stitched lengths.
 

@@ -53,6 +53,8 @@ an estimate.
 | top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 7 passes; sign-off routing, drc and lvs pass | top run 14, 57ef412; top sign-off |
 | top slew | 320 ps | 329 pins over at SS, worst 612 ps on clock gates' test enables | top sign-off, top run 14 |
 | top gate simulation | pass | 23 of 24: the idle run sees a scan output toggle in functional mode | top sign-off, top run 14 |
+| top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 171.6 ps, insertion 766 ps; port registers up to 95.5 ps off the mean (309 of 6,741) | top sign-off, top run 14 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, electrical, gatesim, ir and clocks fail (in `signoff/pending`), levels open; power 137.3 mW at the peak workload | top sign-off, top run 14 |
 | skew across the hierarchy | <= 100 ps | not run (`scripts/flat_timing.sh` waits for the top's full sign-off report) | |
 | top static IR drop | <= 1.7% (the top's share) | 3.06% VDD, 4.59% VSS, worst inside slices 0 and 1 (read with a bump file from an earlier floorplan) | top sign-off, top run 14 |
 | static IR drop, both levels added | < 3% at 1.25 x peak | not run (waits for the top's full sign-off report); the slice alone 0.33% (run 13) | |
