@@ -14,10 +14,11 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 (run 14) is routed with no router marker and its GDS holds the slices'
 layouts; after the ECO's threshold swaps it misses setup by 132.9 ps and
 hold by 85.7 ps on extracted parasitics, most of it skew between the tree's
-gated and ungated branches (runs/top_14_routed.rst), and its `signoff run`
-fails on slack, electrical (slew on the clock gates' test enables) and the
-idle gate simulation (a scan output toggles in functional mode), as listed
-below. The slice as built under the top (run 12) passes slack in all 36
+gated and ungated branches (runs/top_14_routed.rst). Its `signoff run`
+passes 23 checks, routing, DRC and LVS among them, and fails on slack,
+clocks (skew), electrical (slew on the clock gates' test enables), IR and
+the idle gate simulation (a scan output toggles in functional mode), as
+listed below and in `signoff/pending`. The slice as built under the top (run 12) passes slack in all 36
 items and stays open on two router markers and IR; the committed slice flow
 (run 13: SRAM stack gaps, denser M5 and M6 straps) clears both (no marker,
 0.33% drop) and passes 26 of 27 checks, with 64 pins over the slew limit
