@@ -23,6 +23,8 @@ foreach port {scan_en test_mode} {
 }
 
 # GLOBAL PLACEMENT
+# The placer's routing estimate sees the signals' layers only; the clock
+# nets' own range applies from the tree on (wire_rc.tcl).
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The target density leaves 15 points above the cells' share of the free rows,
 # and at least 0.35. With a floor of 0.6 (top run 13) the placer packed the
@@ -251,6 +253,11 @@ close $report
 # low in functional mode, as the RTL ties it. In top run 14 the stitched
 # outputs followed their chains' last flops, and the gate-level idle run saw
 # a scan output move.
+# The gate stands ahead of the port's buffer, which keeps driving the port.
+# Top run 15 put the gate between buffer and port: sign-off's port-buffer
+# check failed on all 85 outputs, and the gate took as input the net that
+# still bore the port's name, which the written netlist then joined to the
+# port itself (a loop with two drivers, and no slice chain flushed through).
 # The gates take scan_en behind its port buffer, whose output net's name
 # insert_buffer numbered.
 set scan_enable_net ""
@@ -266,25 +273,35 @@ if {$scan_enable_net eq "" || $scan_enable_net eq "NULL" || $and_master eq "NULL
 set gated_outputs 0
 foreach out_port [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$out_port getName] -> chain]} continue
-  set chain_end [$out_port getNet]
-  if {$chain_end eq "NULL"} {
+  set port_net [$out_port getNet]
+  if {$port_net eq "NULL"} {
     error "scan_out\[$chain\] is not connected"
   }
-  $out_port disconnect
+  set port_driver [driver_of $port_net]
+  if {$port_driver eq "" || [[[$port_driver getInst] getMaster] getName] ne $port_buffer} {
+    error "scan_out\[$chain\] is not driven by a $port_buffer port buffer"
+  }
+  set buffer_input [[$port_driver getInst] findITerm A]
+  set chain_end [$buffer_input getNet]
+  if {$chain_end eq "NULL"} {
+    error "the port buffer of scan_out\[$chain\] has no input"
+  }
   set gated [new_net scan_out${chain}_gated]
-  $out_port connect $gated
+  $buffer_input disconnect
+  $buffer_input connect $gated
   set gate [odb::dbInst_create $block $and_master scan_out${chain}_gate]
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $scan_enable_net
   [$gate findITerm Y] connect $gated
-  $gate setLocation [[$out_port getBBox] xMin] 0
+  lassign [[$port_driver getInst] getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
   incr gated_outputs
 }
 if {$gated_outputs != 85} {
   error "gated $gated_outputs scan outputs, expected 85"
 }
-puts "scan outputs gated by scan_en: $gated_outputs"
+puts "scan outputs gated by scan_en ahead of their port buffers: $gated_outputs"
 global_connect
 
 # REPORTS
