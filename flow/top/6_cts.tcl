@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # CLOCK WIRES
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $top_clock_layers
 
 # SRAM CLOCK PINS
 # The return-buffer SRAMs hang on the core clock's root net.

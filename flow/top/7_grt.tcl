@@ -33,9 +33,15 @@ check_placement -verbose
 
 # GLOBAL ROUTE
 # A quarter of the tracks on M2 to M7 is held back for the detailed router.
-# M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M8 and M9, between the supply straps, are open to the clock nets above
+# the leaves only (see wire_rc.tcl). Half of their tracks are held back,
+# so that where the router's two-dimensional pass adds up the tracks of all
+# layers, the signals, kept to M7, gain few that they cannot use.
+set_routing_layers -signal M2-M7 -clock $top_clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
+if {[string match *M9 $top_clock_layers]} {
+  set_global_routing_layer_adjustment M8-M9 0.5
+}
 pin_access
 global_route -verbose -congestion_report_file $build/7_grt_congestion_first.rpt
 

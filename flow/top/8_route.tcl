@@ -14,9 +14,10 @@ read_sdc constraints/dsa_top.func.sdc
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7, under the M8 and M9 supply mesh, with the guides of the
-# global route. The kit's technology LEF has no antenna rules, so antennas are
+# global route; the clock nets above the leaves may take M8 and M9 between
+# the straps. The kit's technology LEF has no antenna rules, so antennas are
 # only checked.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $top_clock_layers
 detailed_route -output_drc $build/8_route_drc.rpt \
   -droute_end_iter 64 -or_seed 1 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build/8_route_antennas.rpt
