@@ -51,15 +51,15 @@ global_route -verbose -congestion_report_file $build/7_grt_congestion_first.rpt
 # them) at up to 516 ps on the global route's estimate and 612 ps once
 # extracted, against 320 ps. The repair is therefore made again on the
 # route's own parasitics, and the nets that it and the legaliser change
-# are routed again incrementally. Hold is not repaired
-# here: in top run 15 the estimate read -215 ps at the fast corner on scan
-# hops, and repair_timing -hold had not finished its first pass after 16
-# minutes; hold is left to the ECO.
-# The slew margin is 35% and the capacitance margin 25%: on the 352 pins that sign-off's extraction of top
-# run 15 found over the limit at SS (up to 410 ps, most of them on the
-# long return-data nets to the four slices), the extracted slew was 1.22
-# times the global route's estimate on average and up to 1.40 times, where
-# the repair had worked to a 15% margin.
+# are routed again incrementally. The slew margin is 35% and the
+# capacitance margin 25%: on the 352 pins that sign-off's extraction of top
+# run 15 found over the limit at SS (up to 410 ps, most of them on the long
+# return-data nets to the four slices), the extracted slew was 1.22 times
+# the global route's estimate on average and up to 1.40 times, where this
+# repair had worked to a 15% margin.
+# Hold is not repaired here: in top run 15 the estimate read -215 ps at the
+# fast corner on scan hops, and repair_timing -hold had not finished its
+# first pass after 16 minutes; hold is left to the ECO.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 35 -cap_margin 25
