@@ -73,7 +73,18 @@ report_worst_slack -min
 # branches of the tree.
 repair_timing -setup -repair_tns 100
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
-repair_timing -hold -hold_margin 6 -max_buffer_percent 50
+# One call of the repair stops after a single pass: in top run 15 it put
+# one buffer (about 25 ps at FF) on each of 12,143 paths and left -55.9 ps
+# (TNS -14.8 ns), paths that needed 80 ps. It is called again while the
+# worst hold slack improves, up to three times.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set hold_before [sta::worst_slack_cmd min]
+  if {$hold_before >= 0} break
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 50
+  set hold_after [sta::worst_slack_cmd min]
+  puts "hold repair call $pass: [format %.1f [sta::time_sta_ui $hold_before]] -> [format %.1f [sta::time_sta_ui $hold_after]] ps"
+  if {$hold_after < $hold_before + [sta::time_ui_sta 1.0]} break
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
