@@ -5,8 +5,21 @@
 # held 1.42 times the capacitance that the placement estimate gave them in
 # all, and 1.1 times on nets of 2 to 10 fF, the rest being detours in the
 # crowded band below the slices, which the lower placement density is meant
-# to remove.
-#
+# to remove. Clock wires take M4's figures, the lowest and slowest layer
+# that the tree may use (run 13 built its tree on M5's and its clock pins'
+# slew rose from 225 to 318-460 ps on the routed estimate).
+source $platform_dir/setRC.tcl
+# The kit's wire figures stop at M7. M8 and M9 are drawn 0.040 um wide in
+# its technology abstract, against M7's 0.032 um, and take M7's figures
+# for the estimates, a little high on resistance. Extraction has its own.
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance 1.25311E-02 -capacitance 1.47030E-01
+}
+set signal_wire_scale 1.2
+set_wire_rc -signal -resistance [expr {3.23151e-02 * $signal_wire_scale}] \
+  -capacitance [expr {1.73323e-01 * $signal_wire_scale}]
+set_wire_rc -clock -layer M4
+
 # CLOCK LAYERS
 # The clock nets above the leaves may also take M8 and M9. In top run 15
 # they ran on M4 to M7, and the global route took them round the full
@@ -23,12 +36,3 @@ set top_clock_layers M4-M9
 if {[info exists ::env(TOP_CLOCK_LAYERS)]} {
   set top_clock_layers $::env(TOP_CLOCK_LAYERS)
 }
-# The kit's wire figures stop at M7. M8 and M9 are drawn 0.040 um wide in
-# its technology abstract, against M7's 0.032 um, and take M7's figures
-# for the estimates, a little high on resistance. Extraction has its own.
-foreach layer {M8 M9} {
-  set_layer_rc -layer $layer -resistance 1.25311E-02 -capacitance 1.47030E-01
-}
-# The tree is estimated with M4's figures, the lowest and slowest layer that
-# its upper nets may use.
-set_wire_rc -clock -layer M4
