@@ -271,29 +271,43 @@ if {$scan_enable_net eq "" || $scan_enable_net eq "NULL" || $and_master eq "NULL
   error "no buffered scan_en net or AND2x2 cell for the scan output gates"
 }
 set gated_outputs 0
+set new_port_buffers 0
 foreach out_port [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$out_port getName] -> chain]} continue
   set port_net [$out_port getNet]
   if {$port_net eq "NULL"} {
     error "scan_out\[$chain\] is not connected"
   }
-  set port_driver [driver_of $port_net]
-  if {$port_driver eq "" || [[[$port_driver getInst] getMaster] getName] ne $port_buffer} {
-    error "scan_out\[$chain\] is not driven by a $port_buffer port buffer"
-  }
-  set buffer_input [[$port_driver getInst] findITerm A]
-  set chain_end [$buffer_input getNet]
-  if {$chain_end eq "NULL"} {
-    error "the port buffer of scan_out\[$chain\] has no input"
-  }
   set gated [new_net scan_out${chain}_gated]
-  $buffer_input disconnect
-  $buffer_input connect $gated
+  set port_driver [driver_of $port_net]
+  if {$port_driver ne "" && [[[$port_driver getInst] getMaster] getName] eq $port_buffer} {
+    # The top's own chains end in the port buffer of the stitching.
+    set buffer_input [[$port_driver getInst] findITerm A]
+    set chain_end [$buffer_input getNet]
+    if {$chain_end eq "NULL"} {
+      error "the port buffer of scan_out\[$chain\] has no input"
+    }
+    $buffer_input disconnect
+    $buffer_input connect $gated
+    lassign [[$port_driver getInst] getLocation] gate_x gate_y
+  } else {
+    # A slice's chain reaches its port from the slice's pin, which
+    # buffer_ports leaves unbuffered. The pin and any other load move to a
+    # net of their own, and a port buffer drives the port's net, which
+    # keeps the port's name.
+    set chain_end [new_net scan_out${chain}_end]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_end
+    }
+    set buffer [new_buffer scan_out${chain}_port_buffer $gated $port_net [[$out_port getBBox] xMin] 0]
+    incr new_port_buffers
+    lassign [$buffer getLocation] gate_x gate_y
+  }
   set gate [odb::dbInst_create $block $and_master scan_out${chain}_gate]
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $scan_enable_net
   [$gate findITerm Y] connect $gated
-  lassign [[$port_driver getInst] getLocation] gate_x gate_y
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
   incr gated_outputs
@@ -301,7 +315,7 @@ foreach out_port [$block getBTerms] {
 if {$gated_outputs != 85} {
   error "gated $gated_outputs scan outputs, expected 85"
 }
-puts "scan outputs gated by scan_en ahead of their port buffers: $gated_outputs"
+puts "scan outputs gated by scan_en ahead of their port buffers: $gated_outputs, $new_port_buffers port buffers added"
 global_connect
 
 # REPORTS
