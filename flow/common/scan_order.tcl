@@ -41,15 +41,20 @@ proc order_is_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# The flops of chain k, from scan_in[k] to scan_out[k], the output buffer's
-# input pin and the input buffer's output net.
+# The flops of chain k, from scan_in[k] to scan_out[k], the input pin of the
+# output gate (or buffer) and the input buffer's output net.
 proc order_walk {block chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     error "chain $chain has no scan ports"
   }
-  set out_buffer [$block findInst scan_out${chain}_buffer]
+  # The chain ends at the gate that holds its scan output low outside
+  # shift, or at the output buffer where there is no gate.
+  set out_buffer [$block findInst scan_out${chain}_gate]
+  if {$out_buffer eq "NULL"} {
+    set out_buffer [$block findInst scan_out${chain}_buffer]
+  }
   set in_net [$block findNet scan_chain${chain}_in]
   if {$out_buffer eq "NULL" || $in_net eq "NULL"} {
     error "chain $chain has no stitched ends"
