@@ -72,6 +72,7 @@ top 15     slice 14 early      clock tree   -16.7    -31.6    -56.6    0.10     
 top 15     slice 14 early      global route -180.2   -45,893  -215.3   0         n/a   12,456 um2   `<top_15_routed.rst>`_
 top 15     slice 14 final      detail route -200.7   n/a      -211.5   0         0     12,456 um2   `<top_15_routed.rst>`_
 top 15     slice 14 final      ECO, final   -136.0   -7,331   -211.5   0         0     12,456 um2   `<top_15_routed.rst>`_
+top 15     slice 14 final      sign-off     -136.0   -7,322   -211.5   0         0     12,456 um2   `<top_15_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

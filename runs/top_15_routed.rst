@@ -216,5 +216,32 @@ none of the 64 slice chains carries a bit through (run 14 with slice run
 build/slice/9_final.odb``) passes all 16 chains of slice run 14, so the
 break lies on the top's side of the slice chains; it is not yet traced.
 
-A full ``signoff run`` of top run 15 has not been made; the pending rows
-for slack, clocks and IR still stand on run 14's sign-off.
+Full sign-off
+-------------
+
+``signoff run signoff/dsa_top.toml -j 6 --record`` on top run 15 (about
+115 minutes; DRC alone 6,887 s): SIGNOFF FAIL, 23 checks passed, failed
+equiv, rtl, structure, slack and clocks, electrical open. Passed among
+others: lvs, drc, routing, ir, gatesim (24 of 24), power (137.69 mW at the
+peak workload), levels, mutants and coverage.
+
+- structure, equiv and rtl: 64 combinational loops and 64 nets with
+  drivers that can fight, through ``scan_out[0]`` to ``scan_out[63]``. This
+  is the break of the slice chains' scan flush: the scan-output gate took
+  as input the net that had driven the port and still bore its name, and
+  the written netlist joins such a net to the port itself, so each slice
+  chain's port had two drivers, the slice's buffer and its own gate, and
+  the gate fed back on its own output. The same fault failed the
+  port-buffer item. Run 16 puts the gate ahead of the port buffer and
+  leaves the port's net with the port.
+- slack: setup -135.95 ps at func SS (216 of 37,094 endpoints, TNS
+  -7.32 ns); hold -211.5 ps at SS (3,371 endpoints), -195.6 ps at TT and
+  -185.1 ps at FF (9,004 endpoints), the worst on scan hops out of the
+  response crossbar's skid registers; output hold in shift at FF -0.9 ps
+  (``l2_req_data[118]``, 3 endpoints), a new item with no pending row.
+- clocks: 66 register clock pins over 60 ps at TT (worst 194.6 ps,
+  ``u_l2_port.entries[596]``), in func and shift; port registers up to
+  157.6 ps from the mean arrival at SS (805 of 6,733 over 58.8 ps), 132.7
+  ps at TT and 123.5 ps at FF.
+- electrical (open, in pending): the slew and port-buffer items as in the
+  limited run above.
