@@ -33,10 +33,9 @@ check_placement -verbose
 
 # GLOBAL ROUTE
 # A quarter of the tracks on M2 to M7 is held back for the detailed router.
-# M8 and M9, between the supply straps, are open to the clock nets above
-# the leaves only (see wire_rc.tcl). Half of their tracks are held back,
-# so that where the router's two-dimensional pass adds up the tracks of all
-# layers, the signals, kept to M7, gain few that they cannot use.
+# M8 and M9 are open between the supply straps (see wire_rc.tcl), with
+# half of their tracks held back: next to a 2 um strap the kit's spacing
+# table wants 1 um, which the router's count of free tracks may not see.
 set_routing_layers -signal M2-M7 -clock $top_clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 if {[string match *M9 $top_clock_layers]} {

@@ -13,9 +13,8 @@ set ::clock_tree_built 1
 read_sdc constraints/dsa_top.func.sdc
 
 # DETAILED ROUTE
-# Signals stay on M2 to M7, under the M8 and M9 supply mesh, with the guides of the
-# global route; the clock nets above the leaves may take M8 and M9 between
-# the straps. The kit's technology LEF has no antenna rules, so antennas are
+# The router follows the global route's guides, which reach M8 and M9
+# between the supply straps (see wire_rc.tcl). The kit's technology LEF has no antenna rules, so antennas are
 # only checked.
 set_routing_layers -signal M2-M7 -clock $top_clock_layers
 detailed_route -output_drc $build/8_route_drc.rpt \

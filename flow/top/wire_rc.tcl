@@ -20,17 +20,21 @@ set_wire_rc -signal -resistance [expr {3.23151e-02 * $signal_wire_scale}] \
   -capacitance [expr {1.73323e-01 * $signal_wire_scale}]
 set_wire_rc -clock -layer M4
 
-# CLOCK LAYERS
-# The clock nets above the leaves may also take M8 and M9. In top run 15
-# they ran on M4 to M7, and the global route took them round the full
-# horizontal tracks of the band's upper half, below the slices' pins: one
-# clock net of 68.6 um half-perimeter was routed over 256.8 um, 150 um of
-# it on M7, and one clock gate's branch grew from 29.6 to 67.4 fF of wire.
-# The gated groups, balanced to within 50 ps of one another on the
-# placement estimate, moved later by 35 to 244 ps, which set the worst
-# setup and hold paths. M8 and M9 carry only the supply straps and so have
-# free tracks between them over the whole die. The router treats the
-# leaf nets, those that reach registers, as signals (M2 to M7).
+# ROUTING ABOVE M7
+# The clock nets' range reaches M9. In top run 15 the clock nets ran on M4
+# to M7, and the global route took them round the full horizontal tracks
+# of the band's upper half, below the slices' pins: one clock net of 68.6
+# um half-perimeter was routed over 256.8 um, 150 um of it on M7, and one
+# clock gate's branch grew from 29.6 to 67.4 fF of wire. The gated groups,
+# balanced to within 50 ps of one another on the placement estimate, moved
+# later by 35 to 244 ps, which set the worst setup and hold paths.
+# With the clock's range up to M9 the global router takes M9 as its top
+# layer for every net ("Max routing layer: M9"), so the signals use the
+# tracks between the M8 and M9 supply straps too: in top run 16, 3,015
+# signal nets and 52 clock nets had guides on M8 or M9 (208 mm of signal
+# guides on M8), M5's demand fell from 24% to 9%, and the global route's
+# estimate read setup -39.4 ps and hold -30.8 ps, against -180.2 ps and
+# -215.3 ps in run 15.
 # TOP_CLOCK_LAYERS sets another range for a comparison run.
 set top_clock_layers M4-M9
 if {[info exists ::env(TOP_CLOCK_LAYERS)]} {
