@@ -111,3 +111,14 @@ cell area                       12,456 um2   12,540 um2
 =============================== ============ ============
 
 ``runs/dsa_top_grt.png`` shows run 16 after its global route.
+
+Detailed route
+--------------
+
+The first attempt stopped at once with DRT-0155: the detailed router kept
+signals to M2 to M7 and found a signal guide on M8. Its signal range now
+reaches the clock's top layer (``flow/top/8_route.tcl``). The commits
+between the flow that built stages 5 to 7 (572fb71) and this one change
+comments only in their inputs (``git diff 572fb71 -- flow/top/wire_rc.tcl
+flow/top/7_grt.tcl`` shows no other line), so those stages' stamps were
+written again for the new content without running them again.

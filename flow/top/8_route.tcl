@@ -14,9 +14,15 @@ read_sdc constraints/dsa_top.func.sdc
 
 # DETAILED ROUTE
 # The router follows the global route's guides, which reach M8 and M9
-# between the supply straps (see wire_rc.tcl). The kit's technology LEF has no antenna rules, so antennas are
-# only checked.
-set_routing_layers -signal M2-M7 -clock $top_clock_layers
+# between the supply straps for signals as well as clock nets (see
+# wire_rc.tcl), so its range for signals reaches the clock's top layer.
+# With M2 to M7 for signals, top run 16's first attempt stopped with
+# DRT-0155 on a signal guide on M8. The kit's technology LEF has no
+# antenna rules, so antennas are only checked.
+if {![regexp {^M\d-(M\d)$} $top_clock_layers -> routing_top_layer]} {
+  error "clock layer range $top_clock_layers is not of the form Mi-Mj"
+}
+set_routing_layers -signal M2-$routing_top_layer -clock $top_clock_layers
 detailed_route -output_drc $build/8_route_drc.rpt \
   -droute_end_iter 64 -or_seed 1 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build/8_route_antennas.rpt
