@@ -73,6 +73,10 @@ top 15     slice 14 early      global route -180.2   -45,893  -215.3   0        
 top 15     slice 14 final      detail route -200.7   n/a      -211.5   0         0     12,456 um2   `<top_15_routed.rst>`_
 top 15     slice 14 final      ECO, final   -136.0   -7,331   -211.5   0         0     12,456 um2   `<top_15_routed.rst>`_
 top 15     slice 14 final      sign-off     -136.0   -7,322   -211.5   0         0     12,456 um2   `<top_15_routed.rst>`_
+top 16     slice 14 early      placement    -0.1     -0.1     -140.3   0.10      n/a   10,653 um2   `<top_16_routed.rst>`_
+top 16     slice 14 early      clock tree   -17.4    -64.8    -1.0     0.10      n/a   12,420 um2   `<top_16_routed.rst>`_
+top 16     slice 14 early      global route -39.4    -1,103   -30.8    0         n/a   12,540 um2   `<top_16_routed.rst>`_
+top 16     slice 14 early      detail route n/a      n/a      n/a      0         348k  12,540 um2   `<top_16_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

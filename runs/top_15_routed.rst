@@ -245,3 +245,9 @@ peak workload), levels, mutants and coverage.
   ps at TT and 123.5 ps at FF.
 - electrical (open, in pending): the slew and port-buffer items as in the
   limited run above.
+
+``scripts/idle_power.sh`` on this run's sign-off (``IDLE_OUT`` a folder of
+its own; peaks from the full sign-off reports of top run 15 and slice run
+14) passes: the block's idle standard-cell power is 6.677 mW against
+97.770 mW at the peak workload, 6.83% (limit 15%); the top's own share is
+5.749 mW idle against 15.019 mW at the peak, each slice's 0.232 mW.

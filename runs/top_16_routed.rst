@@ -122,3 +122,28 @@ between the flow that built stages 5 to 7 (572fb71) and this one change
 comments only in their inputs (``git diff 572fb71 -- flow/top/wire_rc.tcl
 flow/top/7_grt.tcl`` shows no other line), so those stages' stamps were
 written again for the new content without running them again.
+
+The second attempt ran its first pass on 14 threads in 72 minutes (28.4 GB
+at its peak) and ended it with 348,112 violations, against 42,183 after
+run 15's first pass. Most lie on M7 to M9 and their vias::
+
+    Viol/Layer     M7      V7      M8      V8      M9
+    Short          16612   4098    47299   13077   33959
+    Cut Spacing    0       12421   0       9869    0
+    Metal Spacing  8646    0       10752   0       2324
+    Min Step       0       0       9853    0       406
+    eolKeepOut     36050   0       0       0       0
+    Recheck        1883    0       45006   0       765
+
+with 90.4 mm of wire on M8 and 35.8 mm on M9. The route was stopped there,
+since it could not have converged within the session.
+
+A probe of the global route's database read the cause. The global route
+counted 4.38 million track resources on M8, three times M7's 1.38
+million, although M8's 2 um straps every 5 um cover 40% of the layer and
+the kit's spacing table wants 1 um between a strap and any wire running
+beside it for 1.8 um or more, which leaves about a fifth of the tracks. Of
+the 8,513 signal guides on M8, 3,981 lie in a global-route cell that a
+strap crosses (596 of 1,190 on M9). The half of M8's and M9's tracks held
+back is far too little; the global route sends the signals onto the
+straps and the detailed router cannot place them.

@@ -14,23 +14,27 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 (electrical repair with margins at global route) gives **SIGNOFF PASS**: 27
 checks pass and none is open, with setup +0.12 ps, hold +0.29 ps, 0.33%
 drop and 29.67 mW at the peak workload (runs/slice_14_routed.rst; the
-picture above shows it). The top's last full `signoff run` is top run 14,
-on slice run 12: routed with no marker, GDS with the slices' layouts, 23
-checks passed, and slack, clocks, electrical, IR and the idle gate
-simulation failing, as listed below and in `signoff/pending`. Top run 15,
-on slice run 14, answers four of those findings in its flow: the clock
-tree's groups balanced after the tree (setup -16.7 ps there, against
--165.6 ps in run 14), electrical repair again on the global route's
-estimate, every scan output ANDed with `scan_en`, and M8/M9 straps of 2 um
-at 10 um (1.53% and 1.48% of drop at sign-off's IR check, against 1.7%). On
-its global route's estimate the tree's spread came back inside the larger
-branches (setup -180.2 ps, hold -215.3 ps). Top run 15 is routed with no
-marker and its GDS holds the slices' layouts; after the ECO's threshold
-swaps it misses setup by 136.0 ps and hold by 211.5 ps on the flow's
-extraction, both from the routed clock's spread (runs/top_15_routed.rst).
-A run of sign-off limited to electrical, gatesim and IR shows IR and the
-idle gate simulation passing, slew still over at 352 pins and the scan-output
-gates without port buffers; no full `signoff run` has been made on it yet.
+picture above shows it). The top's last full `signoff run` is top run 15,
+on slice run 14: routed with no marker and its GDS holding the slices'
+layouts, 23 checks pass (DRC, LVS, routing, IR at 1.53% and 1.48% against
+1.7%, all 24 gate simulations, power 137.69 mW at the peak workload,
+levels, mutants, coverage); slack (setup -135.95 ps, hold -211.5 ps) and
+clocks fail on the routed clock's spread, electrical is open, and
+structure, equivalence and RTL fail on loops through the slice chains'
+scan outputs, a fault of the scan stitching that also broke the slice
+chains' scan flush (runs/top_15_routed.rst). Top run 16 puts each
+scan-output gate ahead of a port buffer (all 85 chains flush on its placed
+database), repeats the tree's hold repair until it is met (+6.0 ps there)
+and opens the tracks between the M8 and M9 supply straps to the top's
+routing, which the global router then used for signals as well as clock
+nets: on its global route's estimate setup is -39.4 ps and hold -30.8 ps,
+against -180.2 ps and -215.3 ps in run 15 (runs/top_16_routed.rst).
+Its detailed route did not converge (348,112 violations after the first
+pass, most on M7 to M9, where the global route had counted the straps'
+tracks as free) and was stopped, so top run 15 is still the last routed
+top and the last through sign-off; a top sign-off pass needs a routable reserve on M8
+and M9 first (runs/top_16_routed.rst). Idle power meets its limit on
+run 15 (6.83% of the peak workload's standard-cell power).
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
@@ -39,11 +43,10 @@ Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
 `signoff run signoff/NAME.toml --record`: for the slice on run 14 (commit
-d1b915d; the slice's flow is unchanged since), and for the top on run 14
-(commit 57ef412 to routing, the ECO and final stages unchanged since
-a1ca673), which was built on slice run 12. Top run 15's figures are the
-flow's own, from the stage named, at commit 4520220 and later (see its
-record). The SRAMs have
+d1b915d; the slice's flow is unchanged since), and for the top on run 15
+(commit 4520220 and later, see its record), built on slice run 14. Top run
+16's figures are the flow's own, from the stage named, at commit 572fb71
+(stages 5 to 7) and 72e1ca3 (routing). The SRAMs have
 typical views only, so every figure on an SRAM path, and the SRAM power, is
 an estimate.
 
@@ -59,17 +62,17 @@ an estimate.
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
 | slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open | slice sign-off, run 14 |
-| top setup slack, every mode and corner | >= 0 | -132.9 ps (func SS; 350 of 37,094 endpoints miss, TNS -9.5 ns) (run 14); run 15: -16.7 ps after the tree, -180.2 ps (TNS -45.9 ns) on its global route's estimate, -136.0 ps (TNS -7.3 ns) after the ECO on the flow's extraction | top sign-off, top run 14; top run 15 flow |
-| top hold slack, every mode and corner | >= 0 | -85.7 ps (FF, a scan hop); -56.8 ps at SS (an input port); 5,118 endpoints miss at FF (run 14); run 15: -56.6 ps after the tree, -215.3 ps on its global route's estimate, -211.5 ps after the ECO | top sign-off, top run 14; top run 15 flow |
-| top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 7 passes; sign-off routing, drc and lvs pass (run 14); run 15: 0 overflow, 0 markers after 6 passes, not yet through sign-off | top run 14, 57ef412; top sign-off; top run 15 flow |
-| top slew, port buffers | 320 ps; a buffer at each port | 329 pins over at SS, worst 612 ps on clock gates' test enables (run 14); run 15: 352 pins over at SS, worst 410 ps, and 15 clock-leaf inputs at TT up to 371 ps; its 85 scan-output gates drive their ports with no buffer between | top sign-off, top run 14; `signoff run --only electrical,gatesim,ir`, top run 15 |
-| top gate simulation | pass | 23 of 24: the idle run sees a scan output toggle in functional mode (run 14); 24 of 24 on run 15, whose scan outputs are ANDed with `scan_en` | top sign-off, top run 14; `signoff run --only electrical,gatesim,ir`, top run 15 |
-| top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 171.6 ps, insertion 766 ps; port registers up to 95.5 ps off the mean (309 of 6,741) | top sign-off, top run 14 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, electrical, gatesim, ir and clocks fail (in `signoff/pending`), levels open; power 137.3 mW at the peak workload | top sign-off, top run 14 |
+| top setup slack, every mode and corner | >= 0 | -135.95 ps (func SS; 216 of 37,094 endpoints miss, TNS -7.32 ns) (run 15); run 16: -17.4 ps after the tree, -39.4 ps (TNS -1.10 ns) on its global route's estimate | top sign-off, top run 15; top run 16 flow |
+| top hold slack, every mode and corner | >= 0 | -211.5 ps (SS, 3,371 endpoints), -185.1 ps (FF, 9,004 endpoints), scan hops out of the response crossbar (run 15); run 16: -1.0 ps after the tree, -30.8 ps on its global route's estimate (input ports into late leaves, at SS) | top sign-off, top run 15; top run 16 flow |
+| top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 6 passes; sign-off routing, drc and lvs pass (run 15); run 16: global route 0 overflow | top sign-off, top run 15; top run 16 flow |
+| top slew, port buffers | 320 ps; a buffer at each port | 352 pins over at SS, worst 410 ps, and 15 clock-leaf inputs at TT up to 371 ps; the 85 scan-output gates drive their ports with no buffer between (run 15); run 16 puts the gates ahead of port buffers and repairs to a 35% slew margin on the global route's estimate | top sign-off, top run 15 |
+| top gate simulation | pass | 24 of 24, the idle run included (run 15) | top sign-off, top run 15 |
+| top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 348.7 ps, insertion 876 ps; port registers up to 157.6 ps off the mean at SS (805 of 6,733); 66 clock pins over 60 ps of slew at TT, worst 194.6 ps (run 15) | top sign-off, top run 15 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; equiv, rtl, structure (the scan-output loops), slack and clocks fail, electrical open (in `signoff/pending`); power 137.69 mW at the peak workload | top sign-off, top run 15 |
 | skew across the hierarchy | <= 100 ps | fails: 311.6 ps at SS, 251.8 ps at FF; flat setup -136.0 ps, hold -211.5 ps (SS) and -185.1 ps (FF) | `scripts/flat_timing.sh`, top run 15 with slice run 14 |
-| top static IR drop | <= 1.7% (the top's share) | met on run 15: 1.53% VDD, 1.48% VSS (run 14: 3.06% and 4.59%) | `signoff run --only electrical,gatesim,ir`, top run 15 |
-| static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.26% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 sign-off, top run 15 limited run |
-| idle power | <= 15% of peak | slice 1.1% (0.232 of 20.688 mW of standard cells); no top figure: the top's idle run fails on run 14's netlist | `scripts/idle_power.sh`, slice run 14, top run 14 |
+| top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS (run 14: 3.06% and 4.59%) | top sign-off, top run 15 |
+| static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.26% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 and top run 15 sign-off |
+| idle power | <= 15% of peak | met: 6.83% for the block (6.677 of 97.770 mW of standard cells; top 5.749 of 15.019 mW, each slice 0.232 mW) | `scripts/idle_power.sh`, top run 15 and slice run 14 sign-off |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
 | hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
@@ -80,7 +83,7 @@ an estimate.
 | SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 7.12% (5,484 of 76,996) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 15 |
 | mutants | 85% all, 70% control | slice 86.7% and 95% (sign-off); top 29 of 30 and 19 of 20 | slice sign-off, run 14 (d1b915d); `make ci`, 04afff2 |
 | coverage | 90% lines and branches | 98.95% and 99.10% (slice sign-off); 99.2% and 98.9% (top, `make ci`) | slice sign-off, run 14 (d1b915d); `make ci`, 04afff2 |
-| scan chains | every chain at its stitched length | 85 of 85 through the routed top and slices (top run 14, slice run 12); 21 of 85 on top run 15 with slice run 14: the 64 slice chains carry no bit through, not yet traced | `scripts/scan_flush_top.sh build/top/9_final.odb build/slice/9_final.odb` |
+| scan chains | every chain at its stitched length | 85 of 85 on the placed top run 16 with slice run 14; 21 of 85 on top run 15 (its slice chains' outputs looped through their own gates) | `scripts/scan_flush_top.sh`, top run 16 placement, top run 15 |
 
 The cell count is 2.8 times the plan's estimate at synthesis and more after
 the tree, whose hold buffers go mostly to scan inputs. The specification's
@@ -175,29 +178,40 @@ both levels.
   clock-to-output is shorter than the hold uncertainty, margin and scan
   input hold time together.
 - The top's clock tree holds its balance only on the estimate that it was
-  balanced on. `flow/top/clock_balance.tcl` brings the tree's groups (each
-  clock gate's branch, the ungated register tree, each slice) to the mean
-  register arrival on the placement estimate, which took setup after the
-  tree from -165.6 ps to -16.7 ps (top run 15). On the global route's
-  estimate the spread comes back inside the larger branches (leaves of the
-  ungated tree from about 790 to 1,127 ps): setup -180.2 ps and hold
-  -215.3 ps there. Balancing the group means again on the routed estimate
-  did not help (setup -198.8 ps), and the balance holds at the slow corner
-  only (at the fast one the ungated tree is about 100 ps later than the
-  gated branches). The tree needs its long wires buffered, or its leaves
-  balanced on the routed clock, before timing can close at the top.
-  (runs/top_15_routed.rst)
-- The scan flush of top run 15 with slice run 14 fails on the 64 slice
-  chains (the top's 21 pass); top run 14 with slice run 12 passed all 85.
-  The slice's own flush (`scripts/scan_flush.sh build/slice/9_final.odb`)
-  passes all 16 chains of slice run 14, so the break lies on the top's side
-  of the slice chains; not yet traced.
-- Top run 15's scan-output gates (AND2 with `scan_en`) drive the 85 scan
-  output ports directly, which sign-off's port-buffer rule fails; the gate
-  belongs ahead of the port buffer.
-- The top's hold repair leaves scan hops failing: 12,143 hold buffers at
-  the tree stage left -56.6 ps, and a repair on the routed estimate with
-  the kit's hold cells freed had not finished a pass after 16 minutes.
+  balanced on, unless the global route can take the clock nets straight.
+  `flow/top/clock_balance.tcl` brings the tree's groups (each clock gate's
+  branch, the ungated register tree, each slice) to the mean register
+  arrival on the placement estimate (setup -16.7 ps after the tree, top
+  run 15). With M2 to M7 only, the global route sent the clock nets of the
+  band's upper half round its full horizontal tracks (one net routed over
+  3.7 times its half-perimeter) and the gated groups moved later by 35 to
+  244 ps: setup -180.2 ps, hold -215.3 ps on the route's estimate, and at
+  sign-off 348.7 ps of skew and port registers up to 157.6 ps off the mean.
+  Opening the tracks between the M8 and M9 straps (top run 16) kept the
+  balance on the global route's estimate (setup -39.4 ps, hold -30.8 ps,
+  clock-pin slew 74.2 ps), but that route is not yet routable (next item).
+  (runs/top_15_routed.rst, runs/top_16_routed.rst)
+- Top run 16's detailed route did not converge: its first pass left
+  348,112 violations, most of them shorts and spacing on M7 to M9 and
+  their vias, and it was stopped. The global route counts M8's and M9's
+  tracks as if the 2 um straps, every 5 um, and the 1 um the kit's spacing
+  table wants beside them were not there (4.38 million resources on M8
+  against 1.38 million on M7), so nearly half of its signal guides on M8
+  cross a strap; holding back half of the tracks is too little. The
+  router was never run with a reserve that matches the free fifth of the
+  tracks. The committed flow routes that way, so a routed top needs this
+  settled first; top run 15, routed with M2 to M7, is the last routed top.
+- The top's scan stitching put each scan-output gate between the port
+  buffer and the port in top run 15, which failed sign-off's structure,
+  equivalence, RTL and port-buffer items and the slice chains' scan flush.
+  The gates stand ahead of port buffers from top run 16, whose placed
+  database flushes all 85 chains; no routed top has been through sign-off
+  or the flush with it yet.
+- The top's hold repair at the tree now runs until hold is met there
+  (+6.0 ps in top run 16, 14,939 hold buffers, 2,754 of them from the
+  second call); on the global route's estimate hold is -30.8 ps at SS,
+  from input ports into late leaves, and no hold repair follows before the
+  ECO, whose threshold swaps add a few picoseconds a cell at most.
 - The ECO stage cannot route a repair: the router stopped with DRT-1231 on
   an untouched pin in all three attempts on the slice, so both levels take
   threshold swaps only. (The slice's two M4 markers are gone since slice
