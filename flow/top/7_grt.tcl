@@ -33,13 +33,23 @@ check_placement -verbose
 
 # GLOBAL ROUTE
 # A quarter of the tracks on M2 to M7 is held back for the detailed router.
-# M8 and M9 are open between the supply straps (see wire_rc.tcl), with
-# half of their tracks held back: next to a 2 um strap the kit's spacing
-# table wants 1 um, which the router's count of free tracks may not see.
-set_routing_layers -signal M2-M7 -clock $top_clock_layers
+# M8 and M9 are open between the supply straps (see wire_rc.tcl), to
+# signals as well as clock nets. Their range must be the signals' too: with
+# signals set to M2 to M7 and the clock to M9 (top run 16), the router still
+# took signals onto M8 and M9, yet counted those layers whole, without the
+# straps and without the adjustment (4.38 million resources on M8, 0%
+# derated), so half of its M8 guides crossed a strap and the detailed
+# route's first pass left 348,112 violations. With the signals' range up to M9 the
+# straps take 40% of M8's resources (4.38 to 2.62 million). Of the rest,
+# 70% is held back: beside a 2 um strap the kit's spacing table wants 1 um,
+# which leaves about a fifth of the layer's tracks in all.
+if {![regexp {^M\d-(M\d)$} $top_clock_layers -> routing_top_layer]} {
+  error "clock layer range $top_clock_layers is not of the form Mi-Mj"
+}
+set_routing_layers -signal M2-$routing_top_layer -clock $top_clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
-if {[string match *M9 $top_clock_layers]} {
-  set_global_routing_layer_adjustment M8-M9 0.5
+if {$routing_top_layer eq "M9"} {
+  set_global_routing_layer_adjustment M8-M9 0.7
 }
 pin_access
 global_route -verbose -congestion_report_file $build/7_grt_congestion_first.rpt
