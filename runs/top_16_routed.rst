@@ -147,3 +147,36 @@ the 8,513 signal guides on M8, 3,981 lie in a global-route cell that a
 strap crosses (596 of 1,190 on M9). The half of M8's and M9's tracks held
 back is far too little; the global route sends the signals onto the
 straps and the detailed router cannot place them.
+
+Global route again: signals' range to M9 (top run 17)
+-----------------------------------------------------
+
+Probes of the global router's resource table on run 16's tree (each
+stopped once the table was printed) showed why: with signals set to M2 to
+M7 and the clock to M9, M8 and M9 are counted whole (4.38 million
+resources on M8) and take neither the straps nor the adjustment (0%
+derated, with 0.5 or 0.8 asked for); with signals set to M2 to M9 the
+straps take 40% of M8 (4.38 to 2.62 million) and the adjustment applies
+(0.8 gave 0.43 million). ``flow/top/7_grt.tcl`` now gives the signals the
+clock's top layer and holds back 70% of what the straps leave on M8 and
+M9 (commit 2efaef5).
+
+Top run 17 is run 16's tree routed again with that setting. Its first
+global route (23 minutes) has no overflow, 2,588 mm of wire (run 16:
+2,196 mm, run 15: 2,602 mm) and uses M8 far less than run 16 did:
+
+======= ============ ============ ============
+Layer   Run 15 usage Run 16 usage Run 17 usage
+======= ============ ============ ============
+M2      42.3%        36.0%        41.4%
+M3      32.7%        21.6%        31.7%
+M4      46.4%        39.5%        44.6%
+M5      23.7%        9.5%         21.4%
+M6      44.6%        40.3%        42.8%
+M7      6.1%         4.7%         4.5%
+M8      n/a          8.1%         11.8% of 0.74 million
+M9      n/a          0.4%         0.5% of 0.73 million
+======= ============ ============ ============
+
+The run's electrical repair on the route's estimate was still running when
+this record was written; its timing is not known yet.
