@@ -325,8 +325,9 @@ top the band repeats the core grid with M5 and M6 at 10.8 um, M7 straps at
 10.8 um cross the whole die and land on the slices' M6 pins, and M8 and M9
 hold straps of 2 um (the deck's widest) at 10 um a rail to carry the
 current from the bumps; at 1.6 um and 25 um the top's drop was near twice
-its share. The tracks between the M8 and M9 straps are open to the top's
-routing, signals and clock alike. The cut pitches of the M6 to M7 and M8 to
+its share. The top's routing stops at M7, so M8 and M9 carry no signals;
+opening the tracks between their straps was tried and gave no routable
+gain (top runs 16 and 17). The cut pitches of the M6 to M7 and M8 to
 M9 vias are widened, because the kit's default arrays break the cut
 spacing rules.
 

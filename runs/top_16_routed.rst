@@ -178,5 +178,24 @@ M8      n/a          8.1%         11.8% of 0.74 million
 M9      n/a          0.4%         0.5% of 0.73 million
 ======= ============ ============ ============
 
-The run's electrical repair on the route's estimate was still running when
-this record was written; its timing is not known yet.
+The electrical repair on the route's estimate found 2,786 violations (run
+16: 588) and took about an hour, with 2,889 buffers in 2,292 nets and 701
+resizes. On the route's estimate:
+
+=============================== ============ ============ ============
+Figure (global route)           Top run 15   Top run 16   Top run 17
+=============================== ============ ============ ============
+setup WNS                       -180.2 ps    -39.4 ps     -250.0 ps
+setup TNS                       -45.9 ns     -1.10 ns     -43.9 ns
+hold WNS                        -215.3 ps    -30.8 ps     -211.9 ps
+register clock-pin slew         206.8 ps     74.2 ps      212.0 ps
+cells                           76,996       79,226       81,849
+cell area                       12,456 um2   12,540 um2   13,058 um2
+=============================== ============ ============ ============
+
+Run 16's gain came from the guides that crossed the straps: with the
+straps counted, the band's horizontal tracks are as full as in run 15 and
+the clock nets go round them again. Run 17 was stopped before its detailed
+route, since its timing was far from met. The flow's default range goes
+back to M4 to M7 (``flow/top/wire_rc.tcl``); ``TOP_CLOCK_LAYERS=M4-M9``
+selects run 17's setting.

@@ -21,22 +21,25 @@ set_wire_rc -signal -resistance [expr {3.23151e-02 * $signal_wire_scale}] \
 set_wire_rc -clock -layer M4
 
 # ROUTING ABOVE M7
-# The clock nets' range reaches M9. In top run 15 the clock nets ran on M4
-# to M7, and the global route took them round the full horizontal tracks
-# of the band's upper half, below the slices' pins: one clock net of 68.6
-# um half-perimeter was routed over 256.8 um, 150 um of it on M7, and one
-# clock gate's branch grew from 29.6 to 67.4 fF of wire. The gated groups,
-# balanced to within 50 ps of one another on the placement estimate, moved
-# later by 35 to 244 ps, which set the worst setup and hold paths.
-# With the clock's range up to M9 the global router takes M9 as its top
-# layer for every net ("Max routing layer: M9"), so the signals use the
-# tracks between the M8 and M9 supply straps too: in top run 16, 3,015
-# signal nets and 52 clock nets had guides on M8 or M9 (208 mm of signal
-# guides on M8), M5's demand fell from 24% to 9%, and the global route's
-# estimate read setup -39.4 ps and hold -30.8 ps, against -180.2 ps and
-# -215.3 ps in run 15.
+# The clock nets run on M4 to M7, and the top's routing stops at M7 (top
+# runs up to 15). TOP_CLOCK_LAYERS=M4-M9 opens the tracks between the M8
+# and M9 supply straps, to signals as well as clock nets (the global and
+# detailed route stages give the signals the clock's top layer).
+# In top run 15 the global route took the clock nets of the band's upper
+# half round its full horizontal tracks: one clock net of 68.6 um
+# half-perimeter was routed over 256.8 um, and the gated groups, balanced
+# to within 50 ps on the placement estimate, moved later by 35 to 244 ps,
+# which set the worst setup and hold paths (-180.2 ps and -215.3 ps on the
+# route's estimate). Top run 16 set the clock's range to M9 with the
+# signals' at M7; the global router then put 3,015 signal nets on M8 and
+# M9 but counted those layers whole, without the straps, and read -39.4 ps
+# and -30.8 ps, a route that the detailed router could not make (348,112
+# violations after its first pass). Top run 17, with the straps counted and
+# 70% of the rest held back, used M8 little and read -250.0 ps and
+# -211.9 ps, so the range is back at M7 until the band's horizontal tracks
+# are relieved some other way.
+set top_clock_layers M4-M7
 # TOP_CLOCK_LAYERS sets another range for a comparison run.
-set top_clock_layers M4-M9
 if {[info exists ::env(TOP_CLOCK_LAYERS)]} {
   set top_clock_layers $::env(TOP_CLOCK_LAYERS)
 }

@@ -32,9 +32,10 @@ against -180.2 ps and -215.3 ps in run 15 (runs/top_16_routed.rst).
 Its detailed route did not converge (348,112 violations after the first
 pass, most on M7 to M9, where the global route had counted the straps'
 tracks as free) and was stopped, so top run 15 is still the last routed
-top and the last through sign-off. Top run 17 routes run 16's tree again
-with the straps counted; it had not passed its global route's repair at
-this writing (runs/top_16_routed.rst). Idle power meets its limit on
+top and the last through sign-off. Top run 17 routed run 16's tree again
+with the straps counted: M8 took little, and setup and hold on the route's
+estimate fell back to -250.0 ps and -211.9 ps, so the flow's default
+routing stops at M7 again (runs/top_16_routed.rst). Idle power meets its limit on
 run 15 (6.83% of the peak workload's standard-cell power).
 The RTL is frozen at commit d21d6ed (below).
 
@@ -202,9 +203,11 @@ both levels.
   hold only while the signals' range stops below the clock's: with the
   signals' range up to M9 (commit 2efaef5) the straps and a 70% reserve
   are counted, and top run 17's global route then used M8 little (11.8% of
-  what was left), with 2,588 mm of wire against run 16's 2,196 mm; its
-  timing and its detailed route were not known at this writing. Top run
-  15, routed with M2 to M7, is the last routed top.
+  what was left) and read setup -250.0 ps and hold -211.9 ps. The band's
+  horizontal tracks below the slices' pins stay the top's limit: its clock
+  keeps its balance only where the route need not go round them. The
+  default routing stops at M7 again; top run 15, routed that way, is the
+  last routed top.
 - The top's scan stitching put each scan-output gate between the port
   buffer and the port in top run 15, which failed sign-off's structure,
   equivalence, RTL and port-buffer items and the slice chains' scan flush.
