@@ -78,6 +78,7 @@ top 16     slice 14 early      clock tree   -17.4    -64.8    -1.0     0.10     
 top 16     slice 14 early      global route -39.4    -1,103   -30.8    0         n/a   12,540 um2   `<top_16_routed.rst>`_
 top 16     slice 14 early      detail route n/a      n/a      n/a      0         348k  12,540 um2   `<top_16_routed.rst>`_
 top 17     slice 14 early      global route -250.0   -43,922  -211.9   0         n/a   13,058 um2   `<top_16_routed.rst>`_
+top 18     slice 14 early      global route -223.3   -52,067  -214.3   0         n/a   13,173 um2   `<top_16_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -199,3 +199,17 @@ the clock nets go round them again. Run 17 was stopped before its detailed
 route, since its timing was far from met. The flow's default range goes
 back to M4 to M7 (``flow/top/wire_rc.tcl``); ``TOP_CLOCK_LAYERS=M4-M9``
 selects run 17's setting.
+
+Top run 18: the default again
+-----------------------------
+
+Top run 18 is the flow at commit 67467e7 (routing to M7, with run 16's
+scan-output, hold-repair and margin changes), rebuilt from global
+placement; its tree equals run 16's. Its global route has no overflow and
+2,604 mm of wire; the repair on the route's estimate, at 35% and 25%
+margins, found 3,087 violations (run 15 at 15%: 885) and put in 3,294
+buffers with 786 resizes. On the route's estimate: setup -223.3 ps (TNS
+-52.1 ns), hold -214.3 ps, clock-pin slew 229.0 ps, 82,254 cells, 13,173
+um2, against run 15's -180.2 ps, -215.3 ps and 206.8 ps. It was stopped
+there. The wider margin buys its slew with buffers in the band that is
+already full, and the clock's spread after the route is unchanged.

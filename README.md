@@ -207,7 +207,10 @@ both levels.
   horizontal tracks below the slices' pins stay the top's limit: its clock
   keeps its balance only where the route need not go round them. The
   default routing stops at M7 again; top run 15, routed that way, is the
-  last routed top.
+  last routed top. Top run 18 (that default with run 16's other changes)
+  read setup -223.3 ps and hold -214.3 ps on its global route's estimate:
+  the 35% slew margin put 3,294 buffers into the full band, and the
+  clock's spread after the route is unchanged.
 - The top's scan stitching put each scan-output gate between the port
   buffer and the port in top run 15, which failed sign-off's structure,
   equivalence, RTL and port-buffer items and the slice chains' scan flush.
