@@ -39,40 +39,56 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_iterat
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/7_hold_congestion.rpt
 
-# SCAN INPUTS
+# PADDING ON THE PIN
 # What the repair leaves are mostly scan inputs fed straight from a flop of
 # an earlier clock group, hops with hundreds of picoseconds of setup slack
 # (top run 19: req_data[702] into skid_lane[3].entry0[8]/SI at -39.9 ps,
-# +960.8 ps of setup). Each scan input under the margin gets a small buffer
-# ahead of it, placed on the pin, one a round. On run 19's hold database
-# this took hold from -40.1 to -7.4 ps with 212 buffers in six rounds.
-proc pad_scan_inputs {block master margin report_file} {
+# +960.8 ps of setup). Each such input of a standard cell under the margin
+# gets a small buffer ahead of it, placed on the pin, one a round, provided
+# its setup slack is far above what the buffer costs. On run 19's hold
+# database this took hold from -40.1 to -7.4 ps with 212 buffers in six
+# rounds, scan inputs alone.
+proc pad_inputs {block master margin setup_floor report_file} {
   set report [open $report_file w]
   set inserted 0
+  set skipped 0
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -global_routing
-    set pins {}
+    # The paths are read out before any other timing query, which would
+    # free them.
+    set found {}
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-      set name [get_full_name [get_property $path endpoint]]
-      if {[string match */SI $name]} {
-        lappend pins [list $name [get_property $path slack]]
-      }
+      lappend found [list [get_property $path endpoint] [get_property $path slack]]
     }
-    puts $report "round $round: [llength $pins] scan inputs under $margin ps"
-    if {![llength $pins]} break
-    foreach entry $pins {
-      lassign $entry name slack
-      puts $report "  $name [format %.1f $slack]"
+    set pins {}
+    foreach entry $found {
+      lassign $entry pin slack
+      set name [get_full_name $pin]
       set slash [string last / $name]
+      if {$slash < 0} continue
       set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
-        error "scan input padding: no instance $inst_name"
+        error "input padding: no instance $inst_name"
       }
-      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {[[$inst getMaster] isBlock]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_floor} {
+        incr skipped
+        puts $report "  kept $name: setup slack $setup"
+        continue
+      }
+      lappend pins [list $inst [string range $name [expr {$slash + 1}] end] $name $slack $setup]
+    }
+    puts $report "round $round: [llength $pins] inputs under $margin ps"
+    if {![llength $pins]} break
+    foreach entry $pins {
+      lassign $entry inst term name slack setup
+      puts $report "  $name hold [format %.1f $slack] setup [format %.1f $setup]"
+      set iterm [$inst findITerm $term]
       set net [$iterm getNet]
-      set fed [odb::dbNet_create $block scan_pad_[incr inserted]_net]
-      set buffer [odb::dbInst_create $block $master scan_pad_$inserted]
+      set fed [odb::dbNet_create $block hold_pad_[incr inserted]_net]
+      set buffer [odb::dbInst_create $block $master hold_pad_$inserted]
       $iterm disconnect
       $iterm connect $fed
       [$buffer findITerm A] connect $net
@@ -82,13 +98,13 @@ proc pad_scan_inputs {block master margin report_file} {
       $buffer setPlacementStatus PLACED
     }
   }
-  puts $report "buffers inserted $inserted"
+  puts $report "buffers inserted $inserted, endpoints kept for their setup slack $skipped"
   close $report
-  puts "scan input padding: $inserted buffers"
+  puts "input padding: $inserted buffers, $skipped endpoints kept for setup"
 }
 
 global_route -start_incremental
-pad_scan_inputs $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] 5.0 $build/7_hold_scan_pad.rpt
+pad_inputs $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] 5.0 60.0 $build/7_hold_pad.rpt
 detailed_placement
 global_route -end_incremental -verbose
 check_placement -verbose
