@@ -65,6 +65,23 @@ set_clock_uncertainty 0 [all_clocks]
 
 set_clock_latency -source 0 [all_clocks]
 
+# INPUT EDGES
+# The model's check and delay arcs are single values, each taken at one edge
+# on its input, while the next level may bring a slow edge to the pin over a
+# long wire (run 19 brought 0.4 to 1.25 ns to some of them). So the view
+# puts a transition limit on every data input, which the next level's
+# repair and sign-off keep to, and takes the late arcs at that limit and the
+# early ones at a sharp edge: each is then on the safe side for any edge
+# within the limit. The clock pin is left ideal; its edge is the next
+# level's tree, held by that tree's own limits.
+set input_slew_limit 100
+set data_inputs [all_inputs -no_clocks]
+if {[llength $data_inputs] == 0} {
+  error "views: no data input to limit"
+}
+set_input_transition -max $input_slew_limit $data_inputs
+set_input_transition -min 0 $data_inputs
+
 # VIEWS
 set lib_file $views_dir/${name}_$corner.lib
 write_timing_model -library_name ${name}_$corner -cell_name $name $lib_file
@@ -118,6 +135,35 @@ if {$::env(CLOCK_TREE)} {
   close $lib_channel
   puts "views: clock-tree arcs set to the mean register arrival, $mean ps over $count registers"
 }
+# The transition limit goes on each data input pin of the view, after its
+# direction line.
+set limited {}
+foreach port $data_inputs {
+  dict set limited [get_full_name $port] 1
+}
+set lib_channel [open $lib_file]
+set lib_lines [split [read $lib_channel] "\n"]
+close $lib_channel
+set kept {}
+set pin ""
+set added 0
+foreach line $lib_lines {
+  lappend kept $line
+  if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} continue
+  if {$pin ne "" && [regexp {^(\s*)direction : input;$} $line -> indent] && [dict exists $limited $pin]} {
+    lappend kept "${indent}max_transition : $input_slew_limit;"
+    incr added
+  }
+  set pin ""
+}
+if {$added != [dict size $limited]} {
+  error "views: put a transition limit on $added input pins of $lib_file, expected [dict size $limited]"
+}
+set lib_channel [open $lib_file w]
+puts -nonewline $lib_channel [join $kept "\n"]
+close $lib_channel
+puts "views: transition limit of $input_slew_limit ps on $added data inputs"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$name.lef
 }
