@@ -241,6 +241,15 @@ on M5 to M7 such a wire takes about 250 ps at SS, and a register adds about
 into its buffers and its ``clk_wake`` input into the buffers' entry gates, and
 the top 0.55 ns for the wire and its own logic.
 
+Every data input of a slice carries a transition limit of 100 ps in the
+slice's timing views, and the views take the late arcs with a 100 ps edge at
+the pin and the early arcs with a sharp one. The views' arcs are single
+values, so without the limit the top saw no cost in a slow edge: top run 19
+brought edges of 0.4 to 1.25 ns to 2,349 slice pins, and its first buffer
+inside ``u_slice3`` behind ``clk_wake`` took 229 ps flat against 20 ps
+with the sharp edge that the view had assumed. The top's repair keeps to the
+limit like any other; the clock pin is held by the tree's own limits.
+
 Top floorplan
 -------------
 
