@@ -86,6 +86,16 @@ top 19     slice 14 early      hold repair  -83.2    -2,470   -40.1    0        
 top 19     slice 14 final      detail route -78.4    n/a      -54.1    0         0     13,831 um2   `<top_19_routed.rst>`_
 top 19     slice 14 final      ECO, final   +0.7     0        -38.6    0         0     13,831 um2   `<top_19_routed.rst>`_
 top 19     slice 14 final      sign-off     +0.7     0        -38.0    0         0     13,831 um2   `<top_19_routed.rst>`_
+top 20     slice 14 early      clock tree   -59.6    -581.9   -0.9     0.10      n/a   13,096 um2   `<top_21_routed.rst>`_
+top 20     slice 14 early      global route -83.2    -2,470   -64.5    0         n/a   13,497 um2   `<top_21_routed.rst>`_
+top 20     slice 14 early      hold repair  -83.2    -2,470   +2.9     0         n/a   n/a          `<top_21_routed.rst>`_
+top 21     slice 14 edge lim.  placement    -16.1    -71.6    -142.6   0.10      n/a   11,517 um2   `<top_21_routed.rst>`_
+top 21     slice 14 edge lim.  clock tree   -119.2   -955.5   -1.0     0.10      n/a   13,525 um2   `<top_21_routed.rst>`_
+top 21     slice 14 edge lim.  global route -62.4    -2,329   -45.0    0         n/a   14,074 um2   `<top_21_routed.rst>`_
+top 21     slice 14 edge lim.  hold repair  -62.4    -2,332   +4.6     0         n/a   n/a          `<top_21_routed.rst>`_
+top 21     slice 14 final      detail route -59.2    n/a      -33.3    0         0     n/a          `<top_21_routed.rst>`_
+top 21     slice 14 final      ECO, final   -36.0    -157.6   -12.2    0         0     14,283 um2   `<top_21_routed.rst>`_
+top 21     slice 14 final      sign-off     -36.3    -159.3   -12.6    0         0     14,283 um2   `<top_21_routed.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to
@@ -98,5 +108,7 @@ The layout picture ``dsa_slice_place.png`` shows slice run 6. It is made by
 Top runs read each slice through views written from a slice database, named
 in the RTL column: ``pdn`` is the slice's power-grid database, whose cells
 are not yet placed, and ``placed`` is slice run 5 for top run 4 and slice run 7 for top run 5.
+``slice 14 edge lim.`` is slice run 14's early views with a 100 ps limit on
+the edge at every data input (top run 21 on).
 ``dsa_top_place.png`` shows top run 5 and is made by
 ``make runs/dsa_top_place.png``.

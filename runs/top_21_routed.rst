@@ -1,5 +1,5 @@
 Top runs 20 and 21: hold padding on the pin, edge limits at the slice pins
-=========================================================================
+==========================================================================
 
 Run 19 left three things open that flat timing and sign-off agreed on:
 hold at the top (-38.0 ps at FF), 61 pins over the slew limit at SS, and
@@ -28,15 +28,16 @@ arrives at 401 ps. The view's arcs are single values, so the top saw no
 cost in a slow edge, and no limit either: on run 19's final database
 (top session with its extraction, slow corner) the slice input pins read
 
-=============================== ======
-edge at the slice pin           pins
-=============================== ======
-over 60 ps                      2,779
-over 100 ps                     2,349
-over 200 ps                     1,259
-over 320 ps                     733
-worst (``u_slice3/rb_wdata[14]``) 1,252 ps
-=============================== ======
+==================================== ========
+edge at the slice pin                pins
+==================================== ========
+over 60 ps                           2,779
+over 100 ps                          2,349
+over 200 ps                          1,259
+over 320 ps                          733
+==================================== ========
+
+The worst was 1,252 ps, at ``u_slice3/rb_wdata[14]``.
 
 The 61 driver pins over 320 ps in run 19's sign-off drive the same nets.
 
@@ -147,3 +148,63 @@ Project checks on the final databases
   ps at the fast corner, into the L2 port's entry registers), about 13 ps
   below what the views give for the same paths.
 - ``scripts/vt_share.py build/top/9_final.v``: 4.16% SLVT, passes.
+
+- ``scripts/scan_flush_top.sh build/top/9_final.odb build/slice/9_final.odb``
+  (``SCAN_OUT=build/scan_top_21``): all 85 chains shift through at their
+  stitched lengths.
+- ``scripts/idle_power.sh`` (peak from a power-only sign-off run of run 21
+  and slice run 14's full sign-off): idle standard-cell power 6.452 mW
+  against 97.549 mW at the peak workload, 6.61%, passes (top alone
+  5.524 mW).
+- ``scripts/ir_total.py`` (slice run 14 and top run 21 sign-off): 2.327%
+  VDD and 2.254% VSS at 1.25 times peak power, passes.
+
+Sign-off
+--------
+
+``signoff run signoff/dsa_top.toml -j 12 --record`` (47 minutes; DRC 1,889
+s, clocks 2,799 s), after a run of the slack, clocks and electrical checks
+alone had given the figures for the pending rows::
+
+    SIGNOFF OPEN dsa_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================== ==================== ====================
+Figure (sign-off)               Top run 19           Top run 21
+=============================== ==================== ====================
+setup, func SS                  +0.74 ps             -36.3 ps (14 endpoints)
+setup, func TT and FF           +168.9 / +236.8 ps   +111.7 / +197.4 ps
+hold, worst                     -38.0 ps (FF)        -12.6 ps (SS)
+hold endpoints missing at FF    402                  207
+pins over the slew limit (SS)   61, worst 371 ps     4, worst 338 ps
+clock skew at the registers     177.4 ps             130.0 ps
+port registers over 58.8 ps     1 (125.5 ps)         86 (worst 87.6 ps)
+clock pins over 60 ps at TT     7 (132.8 ps)         2 (106.6 ps)
+IR drop VDD / VSS               1.53% / 1.48%        1.53% / 1.48%
+power at the peak workload      137.47 mW            137.47 mW
+placed cells, cell area         90,166, 13,831 um2   93,383, 14,283 um2
+routed wire                     2,066 mm             2,058 mm
+=============================== ==================== ====================
+
+Passed: lock, size, structure, placement, bench, equiv, grid, crossings,
+design, coverage (99.25% lines, 98.88% branches), rtl, power, macros,
+gatesim (24 of 24), parasitics, corners, lvs, mutants (96.7% and 95%), ir,
+routing, drc (0 violations), constrained, exceptions, sdc, levels and
+goals. Each open item has its row in ``signoff/pending`` with run 21's
+figures.
+
+A trial of views that follow the edge
+-------------------------------------
+
+Since the single arcs are taken at the 100 ps limit, a trial wrote each
+corner's slice model twice, with a sharp edge and with a 100 ps edge on
+every data input, and made each setup and hold arc a table over the
+constrained pin's transition (0 and 100 ps). On run 21's final database
+and extraction (top session, slow and fast corners) setup read -20.4 ps
+(TNS -130.1 ps) against -36.0 ps with the flow's views, the worst path now
+``dt0_req_valid`` into ``u_port0.entry_bank[3]``'s gate, and the scan
+inputs of ``u_slice3`` better than that. Flat timing reads ``scan_in[55]``
+into ``u_slice3`` at -33.6 ps, so the tables are optimistic there: the
+edge that the top computes at a slice pin sees the pin's capacitance but
+not the slice's own wire behind it. The flow keeps the single arcs at the
+limit, which read the same path at -36.3 ps. The trial's scripts were not
+kept.

@@ -10,29 +10,27 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the slice is signed off; the top is open on hold, slew and clock items.** Slice run 14
+**Status: the slice is signed off; the top is open on setup, hold, slew and clock items.** Slice run 14
 (electrical repair with margins at global route) gives **SIGNOFF PASS**: 27
 checks pass and none is open, with setup +0.12 ps, hold +0.29 ps, 0.33%
 drop and 29.67 mW at the peak workload (runs/slice_14_routed.rst; the
-picture above shows it). The top's last full `signoff run` is top run 19 on slice run 14
-(runs/top_19_routed.rst): routed with no marker, its GDS holding the
-slices' layouts, 26 checks pass, among them setup in every mode and
-corner (+0.74 ps at func SS), structure, equivalence and RTL, DRC, LVS,
-routing, IR (1.53% and 1.48% against 1.7%), all 24 gate simulations and
-power (137.47 mW at the peak workload). Hold misses by 38.0 ps (402
-endpoints at FF, scan inputs fed from earlier clock groups), 61 pins
-exceed the slew limit at SS, one port register lies 125.5 ps from the mean
-clock arrival and 7 clock pins exceed 60 ps of slew at TT, all listed in
-`signoff/pending`, so the verdict is **SIGNOFF OPEN** (a first run failed
-only on a pending row of run 15 that no longer matched anything, and ran
-again without it). All 85 scan chains flush on the routed top, and
-flat timing across the hierarchy still fails (setup -85.0 ps into the
-slices' own clock gates, hold -48.6 ps, skew 132.9 ps). Run 19 got there
-by a lower placement density, a lighter route reserve on M4 to M7, the
-clock groups balanced again on the global route's estimate and a hold
-repair on that estimate: against top run 15's sign-off, setup went from
--135.95 to +0.74 ps, hold from -211.5 to -38.0 ps and clock skew from
-348.7 to 177.4 ps. Idle power meets its limit on run 19 (6.76%).
+picture above shows it). The top's last full `signoff run` is top run 21 on
+slice run 14 (runs/top_21_routed.rst), whose slice views now carry a 100 ps
+limit on the edge at every data input, with their late arcs taken at that
+edge: top run 19 had brought edges of up to 1.25 ns to 2,349 slice pins
+that the views did not limit, which is what hid flat timing's misses from
+the top. Run 21 is routed with no marker and its GDS holds the slices'
+layouts; 26 checks pass, among them structure, equivalence and RTL, DRC, LVS, routing, IR (1.53% and 1.48% against 1.7%), all 24 gate simulations and power (137.47 mW at the peak workload), and the clock skew at its registers is 130.0 ps (run 19: 177.4 ps). Setup misses by 36.3 ps on 14 scan inputs of the
+fourth slice in functional mode, hold by 12.6 ps (SS) and 10.3 ps (FF),
+4 pins exceed the slew limit (run 19: 61), 86 port registers lie up to
+87.6 ps from the mean clock arrival at SS and 2 clock pins exceed 60 ps of
+slew at TT, all listed in `signoff/pending`, so the verdict is
+**SIGNOFF OPEN**. All 85 scan chains flush on the routed top. Flat
+timing across the hierarchy still fails but now agrees with the top's own
+timing: setup -33.6 ps on the same scan path (run 19: -85.0 ps into the
+slices' clock gates, which the top did not see), hold -23.8 ps, skew
+110.5 ps against 100 ps (run 19: 132.9 ps). Idle power meets its limit
+(6.61%), and so does the two levels' static drop added at 1.25 times peak power (2.33%).
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
@@ -41,13 +39,12 @@ Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
 `signoff run signoff/NAME.toml --record`: for the slice on run 14 (commit
-d1b915d; the slice's flow is unchanged since), and for the top on run 19,
-built on slice run 14 by the flow at commit 52660c2 (its placement and tree
-stages by the scripts of that commit, see its record); later commits add
-the scan-input padding to the top's hold stage, move a shared step of the
-clock balance into a procedure, and change documents. The SRAMs have
-typical views only, so every figure on an SRAM path, and the SRAM power, is
-an estimate.
+d1b915d; the slice's flow is unchanged since), and for the top on run 21,
+built on slice run 14 by the flow at commit 89ac762 (its stages from the
+floorplan on were run in a second build folder and moved into `build/top`;
+the flow files are unchanged since). Later commits change records,
+documents and `signoff/pending`. The SRAMs have typical views only, so every
+figure on an SRAM path, and the SRAM power, is an estimate.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -61,28 +58,28 @@ an estimate.
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
 | slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open | slice sign-off, run 14 |
-| top setup slack, every mode and corner | >= 0 | met in 6 of 6 items: +0.74 ps at func SS, +168.9 ps TT, +236.8 ps FF (run 19; run 15: -135.95 ps) | top sign-off, top run 19 |
-| top hold slack, every mode and corner | >= 0 | -38.0 ps at FF (402 of 37,092 endpoints, TNS -2.12 ns), -37.7 ps at SS (16 endpoints), scan inputs fed from earlier clock groups (run 19; run 15: -211.5 ps) | top sign-off, top run 19 |
-| top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 8 passes, 2,066 mm; sign-off routing, drc (0 violations) and lvs pass | top sign-off, top run 19 |
-| top slew, port buffers | 320 ps; a buffer at each port | 61 pins over at SS, worst 371 ps (run 15: 352 up to 410 ps); every port buffered | top sign-off, top run 19 |
-| top gate simulation, equivalence, structure | pass | 24 of 24 gate simulations, the idle run included; equiv, rtl and structure pass (run 15 failed them on the scan-output loops) | top sign-off, top run 19 |
-| top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 177.4 ps, latency 803 ps at SS; one port register of 6,733 at 125.5 ps off the mean; 7 clock pins over 60 ps of slew at TT, worst 132.8 ps (run 15: 348.7 ps, 805 registers, 66 pins) | top sign-off, top run 19 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (hold), clocks (port skew, TT clock slew) and electrical (slew) open, each in `signoff/pending`; power 137.47 mW at the peak workload | top sign-off, top run 19 |
-| skew across the hierarchy | <= 100 ps | fails: 132.9 ps at SS, 89.4 ps at FF; flat setup -85.0 ps (into the slices' clock gates), hold -48.6 ps (SS) and -36.5 ps (FF) (run 15: 311.6 ps) | `scripts/flat_timing.sh`, top run 19 with slice run 14 |
-| top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS | top sign-off, top run 19 |
-| static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 and top run 19 sign-off |
-| idle power | <= 15% of peak | met: 6.76% for the block (6.594 of 97.553 mW of standard cells; top 5.666 of 14.801 mW) | `scripts/idle_power.sh`, top run 19 and slice run 14 sign-off |
+| top setup slack, every mode and corner | >= 0 | 5 of 6 items met (+111.7 ps TT, +197.4 ps FF, shift +838.2 ps); func SS -36.3 ps on 14 scan inputs of `u_slice3` (TNS -0.159 ns) (run 21; run 19: +0.74 ps with the slice pins' edges unlimited) | top sign-off, top run 21 |
+| top hold slack, every mode and corner | >= 0 | -12.6 ps at SS (17 endpoints, `scan_in[66]` into `u_port1.entries[54]/SI`), -10.3 ps at FF (207 of 37,092 endpoints, TNS -1.16 ns, slice outputs into the L2 port's entries), -5.8 ps at TT (run 21; run 19: -38.0 ps) | top sign-off, top run 21 |
+| top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 9 passes, 2,058 mm; sign-off routing, drc (0 violations) and lvs pass | top sign-off, top run 21 |
+| top slew, port buffers | 320 ps, and 100 ps at slice inputs; a buffer at each port | 4 pins over at SS, worst 338 ps, and at TT, worst 324 ps; no slice input over its limit (run 19: 61 pins up to 371 ps, slice inputs unlimited, up to 1.25 ns); every port buffered | top sign-off, top run 21 |
+| top gate simulation, equivalence, structure | pass | 24 of 24 gate simulations, the idle run included; equiv, rtl and structure pass | top sign-off, top run 21 |
+| top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 130.0 ps, latency 792 ps at SS; 86 of 6,726 port registers over at SS, worst 87.6 ps (one each at TT and FF); 2 clock pins over 60 ps of slew at TT, worst 106.6 ps (run 19: 177.4 ps, one register at 125.5 ps, 7 pins) | top sign-off, top run 21 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (setup and hold), clocks (port skew, TT clock slew) and electrical (slew) open, each in `signoff/pending`; power 137.47 mW at the peak workload | top sign-off, top run 21 |
+| skew across the hierarchy | <= 100 ps | fails: 110.5 ps at SS, 84.4 ps at FF; flat setup -33.6 ps (`scan_in[55]` into `u_slice3`), hold -23.8 ps (SS) and -23.4 ps (FF) (run 19: 132.9 ps, setup -85.0 ps) | `scripts/flat_timing.sh`, top run 21 with slice run 14 |
+| top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS | top sign-off, top run 21 |
+| static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 and top run 21 sign-off |
+| idle power | <= 15% of peak | met: 6.61% for the block (6.452 of 97.549 mW of standard cells; top 5.524 mW) | `scripts/idle_power.sh`, top run 21 and slice run 14 sign-off |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
 | hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
 | lanes | 4 to 8 | 4 | bench `workload`, d21d6ed |
 | slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 14, d1b915d |
 | top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
-| placed cells, block | about 111,000 planned | 4 x 74,526 + 90,166 (routed top) = about 388,300 | slice run 14, top run 19 |
-| SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 4.14% (3,730 of 90,166) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 19 |
-| mutants | 85% all, 70% control | slice 86.7% and 95%; top 96.7% and 95% (29 of 30, 19 of 20) | slice sign-off, run 14 (d1b915d); top sign-off, run 19 |
-| coverage | 90% lines and branches | slice 98.95% and 99.10%; top 99.25% and 98.89% | slice sign-off, run 14 (d1b915d); top sign-off, run 19 |
-| scan chains | every chain at its stitched length | 85 of 85 on the routed top run 19 with slice run 14 (run 15: 21 of 85) | `scripts/scan_flush_top.sh`, top run 19 final database |
+| placed cells, block | about 111,000 planned | 4 x 74,526 + 93,383 (routed top) = about 391,500 | slice run 14, top run 21 |
+| SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 4.16% (3,887 of 93,383) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 21 |
+| mutants | 85% all, 70% control | slice 86.7% and 95%; top 96.7% and 95% (29 of 30, 19 of 20) | slice sign-off, run 14 (d1b915d); top sign-off, run 21 |
+| coverage | 90% lines and branches | slice 98.95% and 99.10%; top 99.25% and 98.88% | slice sign-off, run 14 (d1b915d); top sign-off, run 21 |
+| scan chains | every chain at its stitched length | 85 of 85 on the routed top run 21 with slice run 14 | `scripts/scan_flush_top.sh`, top run 21 final database |
 
 The cell count is 2.8 times the plan's estimate at synthesis and more after
 the tree, whose hold buffers go mostly to scan inputs. The specification's
@@ -184,19 +181,33 @@ both levels.
   band's upper half round its full horizontal tracks and moved whole
   groups later by up to 213 ps; run 19's lower placement density and
   lighter route reserve leave them within -25 and +45 ps before the second
-  balance. After routing, the skew at the top's registers is still 177.4 ps
-  and one port register lies 125.5 ps off the mean (runs/top_19_routed.rst).
-- Hold at the top misses by 38 ps on scan inputs fed straight from flops
-  of earlier clock groups and from `scan_in` ports. The hold repair on the
-  global route's estimate stalls on them (RSZ-0064, then RSZ-0060 at its
-  buffer cap). The hold stage now pads such scan inputs with a buffer on
-  the pin (commit c04ee25); that step was tried on run 19's hold database
-  only (-40.1 to -7.4 ps on the estimate) and has not been through a
-  routed run.
-- The slice's timing view times every input against the slice's mean
-  register arrival. Inputs that reach a clock gate inside the slice meet a
-  clock about 190 ps earlier, so flat timing finds -85.0 ps of setup into
-  them that the top's own timing does not see.
+  balance. After routing, the skew at the top's registers is still 130.0 ps
+  (top run 21; run 19: 177.4 ps), and 86 of the 6,726 port registers lie
+  more than 58.8 ps from the mean arrival at SS, worst 87.6 ps in the L2
+  port's entry bank (runs/top_21_routed.rst).
+- Hold at the top misses by 12.6 ps (SS) and 10.3 ps (FF, 207
+  endpoints) on top run 21: scan inputs fed from `scan_in` ports and slice
+  outputs into the L2 port's entry registers. The hold stage pads every
+  standard-cell input left under 5 ps on the global route's estimate
+  (+4.6 ps there), but the extraction of the routed top reads -33.3 ps
+  of worst hold slack before the ECO's swaps. Flat timing reads the
+  slice-output hops about 13 ps worse again than the slice's views do.
+- Setup at the top misses by 36.3 ps on 14 scan inputs of the fourth slice
+  in functional mode (`scan_in[55]` into `u_slice3/scan_in[7]`): the
+  specification's 590 ps input delay for test pins, 270 ps of SLVT
+  buffers across the die, and a slice setup arc taken with a 100 ps edge
+  where 30 ps arrives. The slice's views take their late arcs at their
+  100 ps input-edge limit, because their arcs are single values. A trial
+  of views whose constraint arcs follow the pin's edge (a table over the
+  constrained pin's transition, from models at 0 and 100 ps) read the top
+  of run 21 at -20.4 ps with these paths no longer the worst, but flat
+  timing reads `scan_in[55]` into `u_slice3` at -33.6 ps: the edge that
+  the top computes at a slice pin leaves out the slice's own wire behind
+  the pin, so such views would be optimistic, and the flow keeps the
+  single arcs at the limit (-36.3 ps against -33.6 ps flat).
+- Skew across the hierarchy is 110.5 ps at SS on top run 21 (84.4 ps at
+  FF) against 100 ps: the top's own registers spread over 130 ps and each
+  slice's over 88 ps.
 - Routing above M7 was tried (top runs 16 and 17) and dropped: with the
   signals' range below the clock's the global router counted M8 and M9
   whole, straps included, and the detailed route could not follow it
