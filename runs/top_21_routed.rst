@@ -122,7 +122,7 @@ hold, 718 swaps in all, leaving setup -36.0 ps (TNS -157.6 ps) and hold
 The setup misses left are scan inputs of the fourth slice in functional
 mode: ``scan_in[55]`` (590 ps of input delay, the specification's budget
 for test pins in that mode) runs through its port buffer and five SLVT
-buffers, 270 ps in all, to ``u_slice3/scan_in[7]``, whose setup arc (170.9
+buffers, 270 ps in all, to ``u_slice3/scan_in[7]``, whose setup arc (-170.9
 ps) is now taken with a 100 ps edge while the edge that arrives there is
 30.2 ps. Every cell on the path is already the fastest flavour, so the
 swaps cannot reach it; a longer repair at global route, or views whose
@@ -191,6 +191,87 @@ gatesim (24 of 24), parasitics, corners, lvs, mutants (96.7% and 95%), ir,
 routing, drc (0 violations), constrained, exceptions, sdc, levels and
 goals. Each open item has its row in ``signoff/pending`` with run 21's
 figures.
+
+Worst paths
+-----------
+
+From sign-off's reports (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt``, times in ns), with the clock tree's buffer
+lines left out and the lines cut at 112 characters. The worst setup path::
+
+    Startpoint: scan_in[55] (input port clocked by clk)
+    Endpoint: u_slice3 (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         2    8.9590    0.0451    0.0232    0.0232 ^ clk (in)
+         1    1.6519    0.0174    0.0309    0.7160 ^ u_response_xbar.skid_lane[3].u_entry0.u_gate.u_icg/GCLK (ICGx2_
+                        0.0232    0.0005    0.8434 ^ u_response_xbar.skid_lane[3].entry0[199]$_DFF_P_/CLK (SDFHx1_AS
+                                  0.5900    1.4334 v input external delay
+         1    0.9600    0.0157    0.0020    1.4355 v scan_in[55] (in)
+         1    5.0144    0.0210    0.0307    1.4662 v input1650/Y (BUFx4_ASAP7_75t_SL)
+         1   18.9120    0.0202    0.0237    1.4899 v place58806/Y (BUFx6f_ASAP7_75t_SL)
+         1   13.8561    0.0194    0.0760    1.5659 v place58805/Y (BUFx12f_ASAP7_75t_SL)
+         1   10.5753    0.0252    0.0489    1.6148 v place58804/Y (BUFx6f_ASAP7_75t_SL)
+         1   12.7955    0.0243    0.0388    1.6536 v place58803/Y (BUFx6f_ASAP7_75t_SL)
+         1    9.6809    0.0228    0.0441    1.6976 v wire81262/Y (BUFx6f_ASAP7_75t_SL)
+                        0.0302    0.0071    1.7047 v u_slice3/scan_in[7] (dsa_slice)
+                                            1.7047   data arrival time
+                                  1.1760    1.1760   clock clk (rise edge)
+                                  0.0000    1.1760   clock source latency
+         2    8.3740    0.0428    0.0197    1.1957 ^ clk (in)
+         2   13.5218    0.0191    0.0374    1.3981 ^ wire61207/Y (BUFx16f_ASAP7_75t_SL)
+                        0.0219    0.0015    1.5324 ^ u_slice3/clk (dsa_slice)
+                                 -0.0350    1.4974   clock uncertainty
+                                  0.0000    1.4974   clock reconvergence pessimism
+                                  0.1709    1.6684   library setup time
+                                            1.6684   data required time
+    -------------------------------------------------------------------------------------
+                                            1.6684   data required time
+                                           -1.7047   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0363   slack (VIOLATED)
+
+The worst hold path at FF runs out of a slice into the L2 port's entry
+bank. The slice launches at its clock pin (209.6 ps) plus its mean
+register arrival (238.4 ps at FF), about 448 ps, while the entry
+register's clock arrives at 520.6 ps, 42.6 ps after the top's mean
+(478.0 ps). The same bank holds the port registers that miss the port-skew
+limit (``u_l2_port.entries[1415]`` at 87.6 ps from the mean at SS)::
+
+    Startpoint: u_slice2 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_l2_port.entries[1712]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         2    8.8488    0.0205    0.0111    0.0111 ^ clk (in)
+                        0.0130    0.0017    0.2096 ^ u_slice2/clk (dsa_slice)
+         1    2.6894    0.0081    0.2860    0.4956 v u_slice2/l2q_data[127] (dsa_slice)
+         2    2.4126    0.0098    0.0150    0.5106 v hold82864/Y (BUFx2_ASAP7_75t_R)
+                        0.0099    0.0005    0.5111 v u_l2_port.entries[1712]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            0.5111   data arrival time
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         2    9.4190    0.0215    0.0130    0.0130 ^ clk (in)
+         2   14.5668    0.0112    0.0322    0.1544 ^ wire61207/Y (BUFx16f_ASAP7_75t_SL)
+         1    1.5934    0.0076    0.0123    0.4140 ^ u_l2_port.slice_lane[2].u_entry1.u_gate.u_icg/GCLK (ICGx2_ASAP7
+                        0.0235    0.0059    0.5206 ^ u_l2_port.entries[1712]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.5286   clock uncertainty
+                                 -0.0137    0.5149   clock reconvergence pessimism
+                                  0.0065    0.5214   library hold time
+                                            0.5214   data required time
+    -------------------------------------------------------------------------------------
+                                            0.5214   data required time
+                                           -0.5111   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0103   slack (VIOLATED)
 
 A trial of views that follow the edge
 -------------------------------------
