@@ -343,12 +343,31 @@ note "far registers moved: $moved"
 # margin.
 repair_design -slew_margin 5 -cap_margin 5
 
+# SETUP
+# The whole top is routed again below, so its data paths can be sized and
+# buffered here. In run 22 this stage left setup at 0.0 ps before its
+# route and the final timing read -10.0 ps (TNS -70.1 ps at SS), on the
+# response crossbar's read pointers into the slices' depth-test response
+# inputs, whose launch clock runs up to about 128 ps behind the capture.
+# The repair works to a margin of 12 ps, for what the new route takes back
+# and for the nets it changes, which have no extracted parasitics until
+# the final extraction. Buffers are not removed, so the ports keep theirs.
+if {[catch {repair_timing -setup -setup_margin 12 -repair_tns 100 -max_passes 100 -max_buffer_percent 2 -skip_buffer_removal} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  note "setup repair stopped at its buffer cap ($message)"
+}
+timing_summary "after the setup repair"
+
 # HOLD
-# The resizer's hold repair, on the extraction, under a margin of 4 ps at
-# both corners, with setup kept (the ECO stage of run 21 read hold within
-# 0.4 ps of sign-off's at SS). Nets that are new or changed have no
-# extracted parasitics and count their pins' load alone until extraction.
-if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -max_iterations 1500} message]} {
+# The resizer's hold repair, on the extraction, at both corners, with setup
+# kept. The margin is 12 ps: run 22 repaired to 4 ps and the final timing
+# read -6.0 ps after the new route (sign-off -7.7 ps at FF, on the slices'
+# L2 request outputs into the L2 port's entry registers). Nets that are new
+# or changed have no extracted parasitics and count their pins' load alone
+# until extraction.
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 2 -max_iterations 1500} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
