@@ -99,6 +99,8 @@ top 21     slice 14 final      sign-off     -36.3    -159.3   -12.6    0        
 top 22     scan ports, 8_fix   global route -49.9    -3,902   -58.3    0         n/a   13,823 um2   `<top_22_fix.rst>`_
 top 22     scan ports, 8_fix   ECO, final   -10.0    -70.1    -6.0     0         0     n/a          `<top_22_fix.rst>`_
 top 22     scan ports, 8_fix   sign-off     -10.0    -71.3    -7.7     0         n/a   n/a          `<top_22_fix.rst>`_
+slice 14   rebuilt, 1.6d       sign-off     +0.1     0        +0.3     0         n/a   10,775 um2   `<top_23_rebuild.rst>`_
+top 23     8_fix setup repair  global route -49.9    -3,902   -58.3    0         n/a   13,823 um2   `<top_23_rebuild.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

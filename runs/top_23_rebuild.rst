@@ -1,0 +1,74 @@
+Top run 23: rebuild from an empty build, and the slice's sign-off under signoff 1.6d
+================================================================================
+
+Run 23 is the whole design built again by make from committed files on a
+new machine, with an empty build folder: slice run 14's flow, then the top
+on the same flow as run 22, except that the routed ECO stage
+(``flow/top/8_fix.tcl``, commit bc911e9) now repairs setup by sizing and
+buffering to a 12 ps margin before its full reroute, and repairs hold to a
+12 ps margin in place of 4 ps. Run 22 lost about 10 ps of each to that
+reroute (setup 0.0 to -10.0 ps, hold +4.0 to -6.0 ps).
+
+Reproduction
+------------
+
+Every stage that finished repeats the figures of slice run 14 and top
+run 22 to the tenth of a picosecond (stage reports):
+
+========================= ==================== ====================
+Stage                     Earlier run          This build
+========================= ==================== ====================
+slice global route        -17.2 / -17.6 / +3.0 -17.2 / -17.6 / +3.0
+slice ECO, final          +0.1 / 0 / +0.3      +0.1 / 0.0 / +0.3
+top placement (setup)     n/a                  -0.4 ps, 66,162 cells
+top clock tree            -139.7 ps            -139.7 ps
+top global route          -49.9 / -3,901.7 /   -49.9 / -3,901.7 /
+                          -58.3, 88,158 cells  -58.3, 88,158 cells
+top hold stage            +4.7 ps              +4.7 ps
+========================= ==================== ====================
+
+(setup WNS / TNS / hold WNS, in ps.)
+
+Run times on this machine: the slice's detailed route took 1 h 58 min on
+5 threads (26.1 GB at its peak); the top's detailed route, on 14 threads,
+took 47.7 minutes for its first pass, 27.5 for its second and 11.5 for its
+third (28.2 GB at its peak), beside the slice's sign-off.
+
+Slice sign-off under signoff 1.6d
+---------------------------------
+
+``signoff run signoff/dsa_slice.toml -j 2 --record`` on this build. Every
+check that had reported when this was written passes (lock, size,
+structure, design, grid, LVS, crossings, placement, electrical, parasitics,
+corners, slack 36 of 36, equiv, routing, power, bench, macros, coverage,
+IR, constrained, clocks, SDC, gatesim 24 of 24) except ``rtl``, which the
+earlier sign-off of the same netlist passed::
+
+    FAIL  rtl          3 of 6 items passed, 6508 s
+            fail outputs: 28 of 614 outputs differ from the RTL: l2q_mask[1], l2q_mask[2], ...
+            fail registers: 420 of 13193 registers' next states differ from the RTL: u_dispatch.u_encoder.field_mask[31], u_dispatch.u_encoder.lane_shift[10], ...
+            error macros: 1 of 752 macro inputs are undecided, with differences elsewhere: u_cache.u_data0.u_mem/addr_in[5]
+            note: 112 registers of the RTL have no partner: u_return.u_decoder.tile_first_end[0][1], ...
+            note: 2 registers of the final netlist have no partner: u_dispatch.u_encoder.beat_end[0], u_dispatch.u_encoder.beat_end[1]
+            note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+The RTL is unchanged since the freeze (d21d6ed) and the netlist is rebuilt
+from it; equiv (final netlist against the synthesis netlist) and all 24
+gate simulations pass. In the synthesis netlist the decoder's
+``tile_first_end`` array keeps only bits 2 to 7 of each entry as flops
+(``u_return.u_decoder.tile_first_end[0][2]$_DFFE_PP_`` and so on), and
+the encoder has flops named after the RTL wires ``beat_end`` and
+``lane_shift``: synthesis has renamed or recoded these registers, and this
+version of the check does not pair them. The cause is not yet diagnosed
+further. The next step is to keep the flip-flops' names through synthesis
+(split nets and rename each flop's output wire before mapping), which means
+a new layout of both levels. The item stands in ``signoff/pending`` as
+``dsa_slice:rtl``.
+
+Top run 23 status
+-----------------
+
+When this was written the top's detailed route was in its fourth pass (208
+violations after the third). The ECO stages, the new setup repair and the
+top's sign-off had not run, so no figure of this record judges the setup
+repair.

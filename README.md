@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the slice is signed off; the top is open on setup and hold.** Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; its clock checks had not reported when this was written. The figures below are still run 21's. Slice run 14
+**Status: the top is open on setup and hold, and the slice's sign-off under signoff 1.6d is open on its RTL comparison.** The design was rebuilt by make from an empty build folder on a new machine (runs/top_23_rebuild.rst): slice run 14 and top run 22 repeat to the tenth of a picosecond through the top's hold stage. The slice's sign-off on that build passes every other check but fails `rtl`, which the earlier sign-off of the same netlist passed: registers that synthesis renamed or recoded (the decoder's `tile_first_end` array, the encoder's flops named after the wires `beat_end` and `lane_shift`) have no partner in this version's comparison, while equivalence with the synthesis netlist and all 24 gate simulations pass; it stands in `signoff/pending` as `dsa_slice:rtl`, cause not yet diagnosed. Top run 23 adds a setup repair to the routed ECO stage; it had not reached that stage when this was written. Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; its clock checks had not reported when this was written. The figures below are still run 21's. Slice run 14
 (electrical repair with margins at global route) gives **SIGNOFF PASS**: 27
 checks pass and none is open, with setup +0.12 ps, hold +0.29 ps, 0.33%
 drop and 29.67 mW at the peak workload (runs/slice_14_routed.rst; the
@@ -57,7 +57,7 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, run 14 |
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
-| slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open | slice sign-off, run 14 |
+| slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14, earlier signoff version); on the rebuild under signoff 1.6d `rtl` fails and stands in `signoff/pending` | slice sign-off, run 14; rebuild (runs/top_23_rebuild.rst) |
 | top setup slack, every mode and corner | >= 0 | 5 of 6 items met (+111.7 ps TT, +197.4 ps FF, shift +838.2 ps); func SS -36.3 ps on 14 scan inputs of `u_slice3` (TNS -0.159 ns) (run 21; run 19: +0.74 ps with the slice pins' edges unlimited) | top sign-off, top run 21 |
 | top hold slack, every mode and corner | >= 0 | -12.6 ps at SS (17 endpoints, `scan_in[66]` into `u_port1.entries[54]/SI`), -10.3 ps at FF (207 of 37,092 endpoints, TNS -1.16 ns, slice outputs into the L2 port's entries), -5.8 ps at TT (run 21; run 19: -38.0 ps) | top sign-off, top run 21 |
 | top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 9 passes, 2,058 mm; sign-off routing, drc (0 violations) and lvs pass | top sign-off, top run 21 |
@@ -154,6 +154,11 @@ both levels.
 
 ## Known weaknesses
 
+- Synthesis does not keep flip-flop names: registers are renamed after
+  wires or recoded (the decoder's `tile_first_end`, the encoder's `beat_end`
+  and `lane_shift` flops), and signoff 1.6d's RTL comparison of the slice
+  does not pair them (runs/top_23_rebuild.rst). Keeping the names needs a
+  new synthesis and layout of both levels.
 - Mutant survivors that no port-level test catches (landing checks at
   commit ebaf435: top 29 of 30 and 19 of 20 caught, slice 26 of 30 and 19 of
   20). At the top: the hazard table's full flag stuck free
