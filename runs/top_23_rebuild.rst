@@ -37,12 +37,13 @@ third (28.2 GB at its peak), beside the slice's sign-off.
 Slice sign-off under signoff 1.6d
 ---------------------------------
 
-``signoff run signoff/dsa_slice.toml -j 2 --record`` on this build. Every
-check that had reported when this was written passes (lock, size,
-structure, design, grid, LVS, crossings, placement, electrical, parasitics,
-corners, slack 36 of 36, equiv, routing, power, bench, macros, coverage,
-IR, constrained, clocks, SDC, gatesim 24 of 24) except ``rtl``, which the
-earlier sign-off of the same netlist passed::
+``signoff run signoff/dsa_slice.toml -j 2 --record`` on this build, in
+2 h 1 min: ``SIGNOFF FAIL dsa_slice (not signed off): 26 passed; failed:
+rtl``. Every other check passes (among them DRC, LVS, routing, slack 36 of
+36 with setup +0.12 ps and hold +0.29 ps, IR, power 29.668 mW, equiv,
+gatesim 24 of 24, coverage), with the same recorded figures as run 14. The
+``rtl`` check, which the earlier sign-off of the same netlist passed,
+fails::
 
     FAIL  rtl          3 of 6 items passed, 6508 s
             fail outputs: 28 of 614 outputs differ from the RTL: l2q_mask[1], l2q_mask[2], ...
