@@ -69,7 +69,7 @@ a new layout of both levels. The item stands in ``signoff/pending`` as
 Top run 23 status
 -----------------
 
-When this was written the top's detailed route was in its fourth pass (208
-violations after the third). The ECO stages, the new setup repair and the
+The top's detailed route finished with no violation and no unrouted net
+(``8_route.rpt``) and no antenna violation, 2 h 10 min on 14 threads. The ECO stages, the new setup repair and the
 top's sign-off had not run, so no figure of this record judges the setup
 repair.
