@@ -70,6 +70,16 @@ Top run 23 status
 -----------------
 
 The top's detailed route finished with no violation and no unrouted net
-(``8_route.rpt``) and no antenna violation, 2 h 10 min on 14 threads. The ECO stages, the new setup repair and the
-top's sign-off had not run, so no figure of this record judges the setup
-repair.
+(``8_route.rpt``) and no antenna violation, 2 h 10 min on 14 threads. The ECO swaps repeat run 22 (540 threshold swaps;
+before the routed ECO: setup +0.4 ps, hold -33.6 ps, 7 slew pins). The
+routed ECO stage's report, as far as it had come when this was written::
+
+    clock cells to SLVT: 102
+    after the clock swaps: setup 2.5 ps, hold -33.7 ps, 7 slew and 0 capacitance violations
+    far registers moved: 14
+    after the setup repair: setup 14.7 ps, hold -37.6 ps, 0 slew and 0 capacitance violations
+
+So the setup repair reaches its 12 ps margin on the old route's
+extraction. Its hold repair, the full reroute, the final timing and the
+top's sign-off had not finished, so nothing here says what the new route
+leaves of that margin.
