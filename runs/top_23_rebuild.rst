@@ -55,13 +55,21 @@ fails::
 
 The RTL is unchanged since the freeze (d21d6ed) and the netlist is rebuilt
 from it; equiv (final netlist against the synthesis netlist) and all 24
-gate simulations pass. In the synthesis netlist the decoder's
+gate simulations pass. The check's list of points not proved
+(``rtl/points.txt``) holds 28 unmatched outputs, 420 unmatched and 111
+undecided registers, 1 undecided macro input, and 114 registers found in
+one design only. The 28 outputs are ``l2q_mask`` bits 1 to 7 of each byte:
+the RTL loads the register with ``32'hFF << {offset, 3'b000}``, so each
+byte's bits are always equal, and synthesis keeps one flop a byte
+(``l2q_mask[0]$_DFFE_PP_``, ``[8]``, ``[16]``, ``[24]``) and drives the
+other seven bits from it through buffers. The check's help says merged
+registers are handled; this version does not pair them, so the row in
+``signoff/pending`` is a ``tool:`` row. In the synthesis netlist the decoder's
 ``tile_first_end`` array keeps only bits 2 to 7 of each entry as flops
 (``u_return.u_decoder.tile_first_end[0][2]$_DFFE_PP_`` and so on), and
 the encoder has flops named after the RTL wires ``beat_end`` and
 ``lane_shift``: synthesis has renamed or recoded these registers, and this
-version of the check does not pair them. The cause is not yet diagnosed
-further. The next step is to keep the flip-flops' names through synthesis
+version of the check does not pair them. The next step on the project's side is to keep the flip-flops' names through synthesis
 (split nets and rename each flop's output wire before mapping), which means
 a new layout of both levels. The item stands in ``signoff/pending`` as
 ``dsa_slice:rtl``.
