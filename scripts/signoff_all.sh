@@ -46,6 +46,9 @@ judge vt_share_top $?
 scripts/scan_flush.sh build/slice/9_final.odb build/slice/5_1_global_place.log > "$out/scan_slice.log" 2>&1
 judge scan_flush_slice $?
 
+scripts/rtl_lockstep.sh build/slice/9_final.odb > "$out/rtl_lockstep.log" 2>&1
+judge rtl_lockstep $?
+
 scripts/scan_flush_top.sh build/top/9_final.odb build/slice/9_final.odb > "$out/scan_top.log" 2>&1
 judge scan_flush_top $?
 scripts/flat_timing.sh --top-signoff build/signoff/dsa_top --slice-signoff build/signoff/dsa_slice > "$out/flat_timing.log" 2>&1
