@@ -87,7 +87,22 @@ routed ECO stage's report, as far as it had come when this was written::
     far registers moved: 14
     after the setup repair: setup 14.7 ps, hold -37.6 ps, 0 slew and 0 capacitance violations
 
-So the setup repair reaches its 12 ps margin on the old route's
-extraction. Its hold repair, the full reroute, the final timing and the
-top's sign-off had not finished, so nothing here says what the new route
-leaves of that margin.
+The setup repair reaches its 12 ps margin with 16 resizes, 15 of them
+threshold swaps. The hold repair to 12 ps then failed::
+
+    [INFO RSZ-0046] Found 6635 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 1980 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    after the repairs, before routing: setup 4.1 ps, hold -25.3 ps, 0 slew and 0 capacitance violations
+    2373 cells changed or added
+    wires of 93075 nets removed
+
+Diagnosis: a 12 ps margin puts 6,635 endpoints inside it, and the stage's
+cap of 2% of the instances (1,980 buffers) runs out before the worst are
+reached; run 22's 4 ps margin fitted under the same cap. The buffers also
+took setup from 14.7 to 4.1 ps. So run 23 goes into its reroute with hold
+at -25.3 ps, worse than run 22's +4.0 ps, and cannot close hold. The
+stage now asks for 8 ps under a cap of 5%, the hold stage's cap; that is
+for the next run and has not been run. The reroute, the final timing and
+the top's sign-off of run 23 had not finished when this was written.

@@ -362,12 +362,15 @@ timing_summary "after the setup repair"
 
 # HOLD
 # The resizer's hold repair, on the extraction, at both corners, with setup
-# kept. The margin is 12 ps: run 22 repaired to 4 ps and the final timing
-# read -6.0 ps after the new route (sign-off -7.7 ps at FF, on the slices'
-# L2 request outputs into the L2 port's entry registers). Nets that are new
-# or changed have no extracted parasitics and count their pins' load alone
-# until extraction.
-if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 2 -max_iterations 1500} message]} {
+# kept. Run 22 repaired to a 4 ps margin and the final timing read -6.0 ps
+# after the new route (sign-off -7.7 ps at FF, on the slices' L2 request
+# outputs into the L2 port's entry registers). Run 23 asked for 12 ps under
+# a cap of 2% of the instances: 6,635 endpoints were inside that margin,
+# the repair stopped at the cap (RSZ-0060, 1,980 buffers) and left -25.3 ps
+# before the route. So the margin is 8 ps and the cap 5%, as in the hold
+# stage. Nets that are new or changed have no extracted parasitics and
+# count their pins' load alone until extraction.
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_iterations 3500} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
