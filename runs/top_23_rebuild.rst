@@ -69,7 +69,24 @@ registers are handled; this version does not pair them, so the row in
 (``u_return.u_decoder.tile_first_end[0][2]$_DFFE_PP_`` and so on), and
 the encoder has flops named after the RTL wires ``beat_end`` and
 ``lane_shift``: synthesis has renamed or recoded these registers, and this
-version of the check does not pair them. The next step on the project's side is to keep the flip-flops' names through synthesis
+version of the check does not pair them. An own check stands in: ``scripts/rtl_lockstep.sh`` runs the RTL and
+the final netlist (written from ``9_final.odb``) side by side in Icarus
+under the same random functional-mode inputs and compares every output but
+the scan outputs after each edge. A faulty copy of the netlist with the
+output buffer of ``rb_ack`` made an inverter fails it (284 mismatches in
+300 cycles). Its first version drove L2 returns at random: from cycle 377
+the netlist's response outputs went unknown where the RTL's were known
+(942,726 bits in 2,000 cycles, no bit different). A dump of the RTL at
+cycle 370 showed the return decoder's ``d1_valid`` and ``d2_valid``
+unknown, with the descriptor code: returns that no read asked for make the
+decoder read descriptors that were never written, which the RTL's
+if-statements resolve and the gates carry. The specification's L2 returns
+one sector a read, in order, so the bench now offers a return only while a
+read is outstanding and holds it until taken. With that, 2,000 cycles
+pass: 1,193,752 output bits compared, none unknown, none different (req_ready
+high in 793 cycles, rsp_valid 294, l2q_valid 1,330, rb_ack 256).
+
+The next step on the project's side is to keep the flip-flops' names through synthesis
 (split nets and rename each flop's output wire before mapping), which means
 a new layout of both levels. The item stands in ``signoff/pending`` as
 ``dsa_slice:rtl``.

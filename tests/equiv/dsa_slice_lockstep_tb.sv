@@ -11,7 +11,8 @@ module dsa_slice_lockstep_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
-  logic         clk_wake, req_valid, rsp_ready, l2q_ready, l2r_valid;
+  logic         clk_wake, req_valid, rsp_ready, l2q_ready;
+  logic         l2r_valid = 1'b0;
   logic         rb_sel, rb_write, flush_req;
   logic [1:0]   req_op, req_port;
   logic [21:0]  req_tile;
@@ -43,6 +44,20 @@ module dsa_slice_lockstep_tb;
     for (int i = 0; i < 8; i++) random_wide[32*i +: 32] = $urandom;
   endfunction
 
+  // L2 RETURNS
+  // The L2 returns one sector for each read request, in order, so a return
+  // is offered only while a read is outstanding and is held until taken.
+  // Returns that nobody asked for leave the RTL's return decoder reading
+  // descriptors that were never written (its valids go unknown).
+  int outstanding = 0;
+  logic l2r_taken;
+  always @(posedge clk) begin
+    l2r_taken = l2r_valid && rtl_out[579] === 1'b1;
+    outstanding <= outstanding
+                 + (rtl_out[261] === 1'b1 && l2q_ready && rtl_out[262] === 1'b0)
+                 - l2r_taken;
+  end
+
   // Inputs change at the falling edge. Valids and readies are high about
   // half the time, writes to the register block one cycle in eight, a flush
   // one cycle in 500.
@@ -56,8 +71,10 @@ module dsa_slice_lockstep_tb;
     req_mask        = $urandom;
     rsp_ready       = $urandom % 2;
     l2q_ready       = $urandom % 2;
-    l2r_valid       = $urandom % 2;
-    l2r_data        = random_wide();
+    if (!(l2r_valid && !l2r_taken)) begin
+      l2r_valid = (outstanding > 0) && ($urandom % 2);
+      l2r_data  = random_wide();
+    end
     cfg_tile_base   = $urandom;
     cfg_size_base   = $urandom;
     cfg_clear_value = $urandom;

@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the top is open on setup and hold, and the slice's sign-off under signoff 1.6d is open on its RTL comparison.** The design was rebuilt by make from an empty build folder on a new machine (runs/top_23_rebuild.rst): slice run 14 and top run 22 repeat to the tenth of a picosecond through the top's hold stage. The slice's sign-off on that build passes every other check but fails `rtl`, which earlier signoff versions passed on the same netlist: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop through buffers) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired and reports the outputs and next states that they feed as different, although its help says merged registers are handled. Equivalence with the synthesis netlist and all 24 gate simulations pass. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random inputs: no output bit differs in 2,000 cycles, but from cycle 377 the netlist's response outputs are unknown where the RTL's are known, so it fails too and stands as `rtl_lockstep` in `signoff/pending` (300 cycles pass). Top run 23 adds a setup repair to the routed ECO stage, which reached its 12 ps margin with 16 resizes; its hold repair to 12 ps stopped at the stage's 2% buffer cap and left -25.3 ps before the reroute, so run 23 cannot close hold, and the stage now asks for 8 ps under a 5% cap (not yet run; runs/top_23_rebuild.rst). Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; its clock checks had not reported when this was written. The figures below are still run 21's. Slice run 14
+**Status: the top is open on setup and hold, and the slice's sign-off under signoff 1.6d is open on its RTL comparison.** The design was rebuilt by make from an empty build folder on a new machine (runs/top_23_rebuild.rst): slice run 14 and top run 22 repeat to the tenth of a picosecond through the top's hold stage. The slice's sign-off on that build passes every other check but fails `rtl`, which earlier signoff versions passed on the same netlist: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop through buffers) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired and reports the outputs and next states that they feed as different, although its help says merged registers are handled. Equivalence with the synthesis netlist and all 24 gate simulations pass. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 2,000 cycles (1,193,752 bits compared). Top run 23 adds a setup repair to the routed ECO stage, which reached its 12 ps margin with 16 resizes; its hold repair to 12 ps stopped at the stage's 2% buffer cap and left -25.3 ps before the reroute, so run 23 cannot close hold, and the stage now asks for 8 ps under a 5% cap (not yet run; runs/top_23_rebuild.rst). Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; its clock checks had not reported when this was written. The figures below are still run 21's. Slice run 14
 (electrical repair with margins at global route) gives **SIGNOFF PASS**: 27
 checks pass and none is open, with setup +0.12 ps, hold +0.29 ps, 0.33%
 drop and 29.67 mW at the peak workload (runs/slice_14_routed.rst; the
@@ -146,7 +146,7 @@ The project's own checks, each seen to fail on the bad input named:
 | `scripts/flat_timing.sh` | the top flat with the slice netlist and parasitics in every instance, setup and hold at both corners, skew across the hierarchy at most 100 ps | `tests/cases/flat_timing_slice_clock_late.tcl` (`--cases`) |
 | `scripts/idle_power.sh` | sign-off's power check again with the bench's idle run: idle standard-cell power at most 15% of the peak workload's | `IDLE_RUN=workload` |
 | `scripts/ir_total.py` | the two levels' static drop added per rail and scaled to 1.25 times peak power, under 3% | `tests/cases/ir_total_top_over.json` and the missing-section cases |
-| `scripts/rtl_lockstep.sh [DATABASE] [CYCLES]` | the slice's RTL and final netlist side by side under random functional-mode inputs (Icarus, SRAMs by the fixed-choice models in `tests/equiv`): no output bit may differ or be unknown in the netlist where the RTL's is known, and the RTL must show requests, responses, L2 requests and register acknowledges | `LOCKSTEP_EDIT=tests/cases/lockstep_rb_ack_inverted.sed` (284 mismatches in 300 cycles) |
+| `scripts/rtl_lockstep.sh [DATABASE] [CYCLES]` | the slice's RTL and final netlist side by side under random functional-mode inputs, L2 returns only for requested reads (Icarus, SRAMs by the fixed-choice models in `tests/equiv`): no output bit may differ or be unknown in the netlist where the RTL's is known, and the RTL must show requests, responses, L2 requests and register acknowledges | `LOCKSTEP_EDIT=tests/cases/lockstep_rb_ack_inverted.sed` (284 mismatches in 300 cycles) |
 | `scripts/sram_views.py` | writes the SRAM views without power groups; fails if any is left | |
 | `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed database | `tests/cases/floorplan_*.tcl` |
 
@@ -160,9 +160,15 @@ both levels.
   the decoder's `tile_first_end` and `tile_width`, the encoder's flops
   named after the wires `beat_end` and `lane_shift`) and fails the check
   (runs/top_23_rebuild.rst). The own lockstep simulation that stands in
-  (`scripts/rtl_lockstep.sh`) finds no differing bit but fails on unknown
-  netlist outputs from cycle 377, cause not diagnosed. Keeping flip-flop
-  names through synthesis would need a new layout of both levels.
+  (`scripts/rtl_lockstep.sh`) compares outputs only, over random inputs, so
+  it is no proof. Keeping flip-flop names through synthesis would need a
+  new layout of both levels.
+- An L2 return that no read asked for leaves the slice's return decoder
+  reading descriptors that were never written: its valids go unknown in
+  the RTL and the netlist's response outputs unknown (the lockstep run with
+  unrequested returns, cycle 377). The specification's L2 returns one
+  sector a read, in order, so this is outside the interface; nothing in
+  the slice guards against it.
 - Mutant survivors that no port-level test catches (landing checks at
   commit ebaf435: top 29 of 30 and 19 of 20 caught, slice 26 of 30 and 19 of
   20). At the top: the hazard table's full flag stuck free
