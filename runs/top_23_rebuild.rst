@@ -84,7 +84,9 @@ if-statements resolve and the gates carry. The specification's L2 returns
 one sector a read, in order, so the bench now offers a return only while a
 read is outstanding and holds it until taken. With that, 2,000 cycles
 pass: 1,193,752 output bits compared, none unknown, none different (req_ready
-high in 793 cycles, rsp_valid 294, l2q_valid 1,330, rb_ack 256).
+high in 793 cycles, rsp_valid 294, l2q_valid 1,330, rb_ack 256). A run of
+20,000 cycles (``scripts/rtl_lockstep.sh build/slice/9_final.odb 20000``)
+passes too: 12,245,752 bits compared, none unknown, none different.
 
 The next step on the project's side is to keep the flip-flops' names through synthesis
 (split nets and rename each flop's output wire before mapping), which means
@@ -122,4 +124,6 @@ took setup from 14.7 to 4.1 ps. So run 23 goes into its reroute with hold
 at -25.3 ps, worse than run 22's +4.0 ps, and cannot close hold. The
 stage now asks for 8 ps under a cap of 5%, the hold stage's cap; that is
 for the next run and has not been run. The reroute, the final timing and
-the top's sign-off of run 23 had not finished when this was written.
+the top's sign-off of run 23 had not finished when this was written: the
+reroute's first pass ended with 42,547 violations after about an hour, and
+its later passes would end past this session's close.
