@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the top is open on setup and hold, and the slice's sign-off under signoff 1.6d is open on its RTL comparison.** The design was rebuilt by make from an empty build folder on a new machine (runs/top_23_rebuild.rst): slice run 14 and top run 22 repeat to the tenth of a picosecond through the top's hold stage. The slice's sign-off on that build passes every other check but fails `rtl`, which earlier signoff versions passed on the same netlist: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop through buffers) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired and reports the outputs and next states that they feed as different, although its help says merged registers are handled. Equivalence with the synthesis netlist and all 24 gate simulations pass. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared; `scripts/rtl_lockstep.sh build/slice/9_final.odb 20000`). Top run 23 adds a setup repair to the routed ECO stage, which reached its 12 ps margin with 16 resizes; its hold repair to 12 ps stopped at the stage's 2% buffer cap and left -25.3 ps before the reroute, so run 23 cannot close hold, and the stage now asks for 8 ps under a 5% cap (not yet run; runs/top_23_rebuild.rst). Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; its clock checks had not reported when this was written. The figures below are still run 21's. Slice run 14
+**Status: the top is open on setup and hold, and the slice's sign-off under signoff 1.6d is open on its RTL comparison.** The design was rebuilt by make from an empty build folder on a new machine (runs/top_23_rebuild.rst): slice run 14 and top run 22 repeat to the tenth of a picosecond through the top's hold stage. The slice's sign-off on that build passes every other check but fails `rtl`, which earlier signoff versions passed on the same netlist: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop through buffers) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired and reports the outputs and next states that they feed as different, although its help says merged registers are handled. Equivalence with the synthesis netlist and all 24 gate simulations pass. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared; `scripts/rtl_lockstep.sh build/slice/9_final.odb 20000`). Top run 23 adds a setup repair to the routed ECO stage, which reached its 12 ps margin with 16 resizes; its hold repair to 12 ps stopped at the stage's 2% buffer cap and left -25.3 ps before the reroute, so run 23 cannot close hold, and the stage now asks for 8 ps under a 5% cap (not yet run; runs/top_23_rebuild.rst). Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; the full run ended SIGNOFF FAIL with 25 checks passed, clocks and electrical failing only on pending rows that then matched nothing (port skew, TT clock slew and slew were met; the rows are removed) and levels on the slice's sign-off, which had not been run on that build. The figures below are still run 21's. Slice run 14
 (electrical repair with margins at global route) gives **SIGNOFF PASS**: 27
 checks pass and none is open, with setup +0.12 ps, hold +0.29 ps, 0.33%
 drop and 29.67 mW at the peak workload (runs/slice_14_routed.rst; the
