@@ -1,7 +1,7 @@
 source flow/common/openroad.tcl
 source flow/top/slice_views.tcl
 set build $::env(BUILD_DIR)
-read_db $build/8_fix.odb
+read_db $build/8_post.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 

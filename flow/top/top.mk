@@ -142,8 +142,18 @@ $(T)/8_fix.hash: $(T)/8_eco.odb flow/top/8_fix.tcl flow/top/clock_balance.tcl fl
 $(T)/8_fix.odb: $(T)/8_fix.hash
 	$(TOP_FINAL_ENV) $(OPENROAD) flow/top/8_fix.tcl 2>&1 | tee $(T)/8_fix.log
 
+# The last ECO, on the extraction of the routed ECO's new route: threshold
+# swaps in place, and buffers on capturing pins with only their nets and
+# their neighbours' routed again.
+$(T)/8_post.hash: $(T)/8_fix.odb flow/top/8_post.tcl flow/top/wire_rc.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/8_post.odb: $(T)/8_post.hash
+	EXTRACT_DB=$(T)/8_fix.odb EXTRACT_SPEF=$(T)/8_fix.spef $(OPENROAD) flow/common/extract.tcl > $(T)/8_fix_extract.log 2>&1
+	$(TOP_FINAL_ENV) $(OPENROAD) flow/top/8_post.tcl 2>&1 | tee $(T)/8_post.log
+
 # The slice's layout goes into the top's GDS, read after the kit's cells.
-$(T)/9_final.hash: $(T)/8_fix.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/9_final.hash: $(T)/8_post.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/9_final.odb: $(T)/9_final.hash
@@ -172,6 +182,7 @@ top-hold: $(T)/7_hold.odb
 top-route: $(T)/8_route.odb
 top-eco: $(T)/8_eco.odb
 top-fix: $(T)/8_fix.odb
+top-post: $(T)/8_post.odb
 top-final: $(T)/9_final.odb
 
 # PICTURE

@@ -1,0 +1,419 @@
+# LAST ECO OF THE TOP, ON ITS FINAL ROUTE
+# The routed ECO stage repairs on the extraction of the route before it and
+# then routes the whole top again, and the new wires move its figures: in
+# run 22 setup went from 0.0 to -10.0 ps and hold from +4.0 to -6.0 ps over
+# that route. This stage reads the extraction of the new route and mends
+# what is left with changes that keep the wires: threshold swaps between
+# flavours that share a layout. Hold misses that the swaps cannot reach get
+# a buffer on the capturing pin, and only the nets of those buffers and
+# their neighbours are routed again.
+source flow/common/openroad.tcl
+source flow/top/slice_views.tcl
+set_thread_count 8
+set build $::env(BUILD_DIR)
+read_db $build/8_fix.odb
+source flow/top/wire_rc.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_fix.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/dsa_top.func.sdc
+
+# Margins over zero that the stage works to, in ps: sign-off read hold
+# 1.7 ps worse than this flow's final timing on run 22 (-7.7 against
+# -6.0 ps), and setup the same (-10.0 ps).
+set setup_margin 3.0
+set hold_margin 4.0
+
+set report [open $build/8_post_report.rpt w]
+proc note {text} {
+  global report
+  puts $report $text
+  flush $report
+  puts "post: $text"
+}
+proc setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+proc hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+proc timing_summary {label} {
+  note "$label: setup [format %.1f [setup_wns]] ps (TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]),\
+ hold [format %.1f [hold_wns]] ps (TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]])"
+}
+timing_summary "before"
+
+proc with_flavour {cell flavour} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $cell "_ASAP7_75t_$flavour" other]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $other] eq "NULL" || [get_lib_cells -quiet */$other] eq ""} {
+    return ""
+  }
+  return $other
+}
+proc flavour_of {cell} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $cell -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+# A cell that drives a clock net keeps its flavour: it times every
+# register below it.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc swap_all {swaps} {
+  set block [ord::get_db_block]
+  foreach {name cell} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+# The instances of each path under a slack (ps), the capturing one left
+# out, as lists of names. The paths are read before any other query.
+proc path_cells {delay margin count} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max [sta::time_ui_sta $margin] \
+                      -group_path_count $count -endpoint_path_count 1] {
+    set end_name ""
+    set end_pin [$path_end pin]
+    if {![$end_pin is_top_level_port]} {
+      set end_name [[sta::sta_to_db_inst [$end_pin instance]] getName]
+    }
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set name [$inst getName]
+      if {$name ne $end_name && [lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+    lappend paths $names
+  }
+  return $paths
+}
+
+# SETUP BY SLVT
+# Cells of paths under the setup margin take SLVT, flops and clock cells
+# excepted. A round is undone if it takes hold below both its value before
+# the round and the hold margin.
+set setup_swaps 0
+for {set round 0} {$round < 4 && [setup_wns] < $setup_margin} {incr round} {
+  set swaps [dict create]
+  set undo [dict create]
+  foreach path [path_cells max $setup_margin 500] {
+    foreach name $path {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock] || [on_clock_net $inst] || [regexp {^(SDF|DFF|ICG)} $cell]} continue
+      set faster [with_flavour $cell SL]
+      if {$faster ne "" && $faster ne $cell} {
+        dict set swaps $name $faster
+        dict set undo $name $cell
+      }
+    }
+  }
+  if {![dict size $swaps]} break
+  set hold_floor [expr {min([hold_wns], $hold_margin)}]
+  swap_all $swaps
+  if {[hold_wns] < $hold_floor - 0.05} {
+    swap_all $undo
+    note "setup round $round undone: [dict size $swaps] cells to SLVT took hold to below [format %.1f $hold_floor] ps"
+    break
+  }
+  incr setup_swaps [dict size $swaps]
+  note "setup round $round: [dict size $swaps] cells to SLVT, setup [format %.1f [setup_wns]] ps, hold [format %.1f [hold_wns]] ps"
+}
+
+# HOLD BY A SLOWER FLAVOUR
+# Cells of paths under the hold margin, the launching flop among them,
+# move one flavour slower (SLVT to LVT, LVT to RVT). Each path is tried on
+# its own and kept only if setup stays above both its value before and the
+# setup margin, and no other hold path gets worse than the worst one.
+set hold_swaps 0
+set order {SL L R}
+for {set round 0} {$round < 3 && [hold_wns] < $hold_margin} {incr round} {
+  set kept 0
+  foreach path [path_cells min $hold_margin 300] {
+    set swaps {}
+    set undo {}
+    foreach name $path {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock] || [on_clock_net $inst] || [string match ICG* $cell]} continue
+      set index [lsearch -exact $order [flavour_of $cell]]
+      if {$index < 0 || $index == [llength $order] - 1} continue
+      set slower [with_flavour $cell [lindex $order [expr {$index + 1}]]]
+      if {$slower eq ""} continue
+      lappend swaps $name $slower
+      lappend undo $name $cell
+    }
+    if {![llength $swaps]} continue
+    set setup_floor [expr {min([setup_wns], $setup_margin)}]
+    set hold_floor [hold_wns]
+    swap_all $swaps
+    if {[setup_wns] < $setup_floor - 0.05 || [hold_wns] < $hold_floor - 0.05} {
+      swap_all $undo
+      continue
+    }
+    incr kept [expr {[llength $swaps] / 2}]
+  }
+  incr hold_swaps $kept
+  note "hold round $round: $kept cells one flavour slower, setup [format %.1f [setup_wns]] ps, hold [format %.1f [hold_wns]] ps"
+  if {!$kept} break
+}
+
+# CAPTURING FLOPS
+# Where hold still misses, the capturing flop tries the other flavours
+# (their hold times differ by tenths of a picosecond) and keeps the best
+# that costs neither setup nor another path's hold.
+set flop_swaps 0
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $hold_margin] \
+                    -group_path_count 200 -endpoint_path_count 1] {
+  set end_pin [$path_end pin]
+  if {![$end_pin is_top_level_port]} {
+    lappend ends [list [get_full_name $end_pin] [[sta::sta_to_db_inst [$end_pin instance]] getName]]
+  }
+}
+foreach end $ends {
+  lassign $end pin_name inst_name
+  set inst [$block findInst $inst_name]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $cell]} continue
+  set pin [get_pins $pin_name]
+  set best_cell $cell
+  set best_slack [get_property $pin slack_min]
+  set setup_floor [expr {min([setup_wns], $setup_margin)}]
+  set hold_floor [hold_wns]
+  foreach flavour {SL L R} {
+    set other [with_flavour $cell $flavour]
+    if {$other eq "" || $other eq $cell} continue
+    swap_all [list $inst_name $other]
+    set slack [get_property $pin slack_min]
+    if {$slack > $best_slack && [setup_wns] >= $setup_floor - 0.05 && [hold_wns] >= $hold_floor - 0.05} {
+      set best_cell $other
+      set best_slack $slack
+    }
+  }
+  swap_all [list $inst_name $best_cell]
+  if {$best_cell ne $cell} {
+    incr flop_swaps
+  }
+}
+note "capturing flops to another flavour: $flop_swaps"
+timing_summary "after the swaps"
+set swaps_total [expr {$setup_swaps + $hold_swaps + $flop_swaps}]
+
+# BUFFERS ON THE CAPTURING PIN
+# A standard-cell input still under the hold margin whose setup slack is
+# above 60 ps gets a BUFx2 ahead of it, placed on the pin, one a round, as
+# in the hold stage. Slice inputs are left: their paths are the slice's
+# ports, and a buffer there would need room beside the slice's edge.
+# A net that a buffer changes loses its extracted parasitics and counts
+# pin loads alone, so the other loads of that net read earlier than they
+# are and later rounds may pad them too: the error adds delay, which hold
+# can take and the 60 ps of setup slack covers. On run 23's swapped
+# database (hold -33.6 ps) the swaps reached -19.9 ps and four rounds
+# padded 86, 46, 18 and 8 pins (a probe stopped before the route).
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$primary_suffix]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# The incremental global route is opened before any net changes, with the
+# routed ECO stage's layers and adjustments, so that it gives guides to the
+# nets that the buffers change.
+if {![regexp {^M\d-(M\d)$} $top_clock_layers -> routing_top_layer]} {
+  error "clock layer range $top_clock_layers is not of the form Mi-Mj"
+}
+set_routing_layers -signal M2-$routing_top_layer -clock $top_clock_layers
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+remove_fillers
+global_route -start_incremental
+set padded {}
+set kept_for_setup 0
+set slice_ends 0
+for {set round 0} {$round < 4} {incr round} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $hold_margin] \
+                      -group_path_count 500 -endpoint_path_count 1] {
+    lappend found [get_full_name [get_property $path_end endpoint]]
+  }
+  set pins {}
+  foreach name $found {
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "post: no instance for $name"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      incr slice_ends
+      continue
+    }
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup eq "" || $setup < 60.0} {
+      incr kept_for_setup
+      continue
+    }
+    lappend pins [list $inst [string range $name [expr {$slash + 1}] end] $name]
+  }
+  if {![llength $pins]} break
+  foreach entry $pins {
+    lassign $entry inst term name
+    set iterm [$inst findITerm $term]
+    set net [$iterm getNet]
+    set index [expr {[llength $padded] + 1}]
+    set fed [odb::dbNet_create $block post_pad_${index}_net]
+    set buffer [odb::dbInst_create $block $buffer_master post_pad_$index]
+    $iterm disconnect
+    $iterm connect $fed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fed
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend padded [list $name $buffer $net $fed]
+  }
+  note "buffer round $round: [llength $pins] capturing pins"
+}
+note "buffers on capturing pins: [llength $padded]; kept for setup: $kept_for_setup; slice inputs left: $slice_ends"
+
+# POST_PROBE=1 stops here, for a look at the changes without a route.
+if {[info exists ::env(POST_PROBE)] && $::env(POST_PROBE)} {
+  timing_summary "after the buffers, unrouted"
+  close $report
+  exit
+}
+
+set routed_nets 0
+if {[llength $padded]} {
+  # Untouched cells are locked while the buffers are legalised.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  # The buffers' nets lose their wires, and so do the nets of every cell
+  # within a micron of a buffer, whose pin access it may block; a
+  # neighbour keeps its clock net.
+  set touched [dict create]
+  set bucket_size [ord::microns_to_dbu 5.0]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+  }
+  set halo [ord::microns_to_dbu 1.0]
+  foreach entry $padded {
+    lassign $entry name buffer net fed
+    dict set touched [$net getName] $net
+    dict set touched [$fed getName] $fed
+    set box [$buffer getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+      for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+        if {![dict exists $buckets "$bx,$by"]} continue
+        foreach other [dict get $buckets "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set other_net [$iterm getNet]
+            if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND CLOCK}} {
+              dict set touched [$other_net getName] $other_net
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set routed_nets [dict size $touched]
+  note "nets routed again: $routed_nets"
+  global_route -end_incremental -verbose
+  # The router can stop with DRT-1231 on a pin of a net that was not
+  # touched (top run 21's trials): that net loses its wires too and the
+  # route runs again, three times at most.
+  set_thread_count 14
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $build/8_post_route_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $build/8_post_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set route_file [open $route_log]
+    set route_text [read $route_file]
+    close $route_file
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have} $route_text -> inst_name pin_name]} {
+      error "post: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "post: detailed route failed on a pin not found: $message"
+    }
+    set net [$iterm getNet]
+    note "route attempt $attempt stopped at $inst_name/$pin_name; net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_thread_count 8
+  check_antennas -report_file $build/8_post_antennas.rpt
+}
+
+# Fillers and decaps go back in, the buffers' places excepted.
+set fill_cells {}
+foreach vt $vt_list {
+  set suffix [dict get $vt_suffix $vt]
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$suffix
+  }
+}
+filler_placement [lsort -unique $fill_cells]
+global_connect
+check_placement -verbose
+
+note "done: $setup_swaps cells to SLVT for setup, $hold_swaps cells slower for hold,\
+ $flop_swaps capturing flops, [llength $padded] pin buffers, $routed_nets nets routed again"
+close $report
+set summary [open $build/8_post.rpt w]
+puts $summary "threshold_swaps $swaps_total"
+puts $summary "pin_buffers [llength $padded]"
+puts $summary "nets_routed_again $routed_nets"
+close $summary
+write_db $build/8_post.odb
