@@ -84,7 +84,7 @@ proc swap_all {swaps} {
 # out, as lists of names. The paths are read before any other query.
 proc path_cells {delay margin count} {
   set paths {}
-  foreach path_end [find_timing_paths -path_delay $delay -slack_max [sta::time_ui_sta $margin] \
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin \
                       -group_path_count $count -endpoint_path_count 1] {
     set end_name ""
     set end_pin [$path_end pin]
@@ -139,6 +139,58 @@ for {set round 0} {$round < 4 && [setup_wns] < $setup_margin} {incr round} {
   note "setup round $round: [dict size $swaps] cells to SLVT, setup [format %.1f [setup_wns]] ps, hold [format %.1f [hold_wns]] ps"
 }
 
+# FLOPS OF FAILING SETUP PATHS
+# The launching and capturing flops of each path still under the setup
+# margin try the other flavours, and each keeps the one that gives the
+# path's endpoint the most setup slack without taking the worst setup
+# lower or the worst hold below both its value and the hold margin. In
+# run 24 the one path left at -2.8 ps ran from the input dt0_req_valid
+# into dt0_req_ready, every cell on it SLVT but its LVT capturing flop.
+set setup_flop_swaps 0
+set setup_ends {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  set end_pin [$path_end pin]
+  if {[$end_pin is_top_level_port]} continue
+  set flops {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $flops [$inst getName]] < 0} {
+      lappend flops [$inst getName]
+    }
+  }
+  lappend setup_ends [list [get_full_name $end_pin] $flops]
+}
+foreach end $setup_ends {
+  lassign $end pin_name flops
+  set pin [get_pins $pin_name]
+  foreach inst_name $flops {
+    set inst [$block findInst $inst_name]
+    set cell [[$inst getMaster] getName]
+    set best_cell $cell
+    set best_slack [get_property $pin slack_max]
+    set setup_floor [setup_wns]
+    set hold_floor [expr {min([hold_wns], $hold_margin)}]
+    foreach flavour {SL L R} {
+      set other [with_flavour $cell $flavour]
+      if {$other eq "" || $other eq $cell} continue
+      swap_all [list $inst_name $other]
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack + 0.05 && [setup_wns] >= $setup_floor - 0.05 && [hold_wns] >= $hold_floor - 0.05} {
+        set best_cell $other
+        set best_slack $slack
+      }
+    }
+    swap_all [list $inst_name $best_cell]
+    if {$best_cell ne $cell} {
+      incr setup_flop_swaps
+    }
+  }
+}
+note "flops of failing setup paths to another flavour: $setup_flop_swaps, setup [format %.1f [setup_wns]] ps, hold [format %.1f [hold_wns]] ps"
+
 # HOLD BY A SLOWER FLAVOUR
 # Cells of paths under the hold margin, the launching flop among them,
 # move one flavour slower (SLVT to LVT, LVT to RVT). Each path is tried on
@@ -184,7 +236,7 @@ for {set round 0} {$round < 3 && [hold_wns] < $hold_margin} {incr round} {
 # that costs neither setup nor another path's hold.
 set flop_swaps 0
 set ends {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $hold_margin] \
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                     -group_path_count 200 -endpoint_path_count 1] {
   set end_pin [$path_end pin]
   if {![$end_pin is_top_level_port]} {
@@ -218,7 +270,7 @@ foreach end $ends {
 }
 note "capturing flops to another flavour: $flop_swaps"
 timing_summary "after the swaps"
-set swaps_total [expr {$setup_swaps + $hold_swaps + $flop_swaps}]
+set swaps_total [expr {$setup_swaps + $setup_flop_swaps + $hold_swaps + $flop_swaps}]
 
 # BUFFERS ON THE CAPTURING PIN
 # A standard-cell input still under the hold margin whose setup slack is
@@ -252,7 +304,7 @@ set kept_for_setup 0
 set slice_ends 0
 for {set round 0} {$round < 4} {incr round} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $hold_margin] \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                       -group_path_count 500 -endpoint_path_count 1] {
     lappend found [get_full_name [get_property $path_end endpoint]]
   }
@@ -408,8 +460,8 @@ filler_placement [lsort -unique $fill_cells]
 global_connect
 check_placement -verbose
 
-note "done: $setup_swaps cells to SLVT for setup, $hold_swaps cells slower for hold,\
- $flop_swaps capturing flops, [llength $padded] pin buffers, $routed_nets nets routed again"
+note "done: $setup_swaps cells to SLVT for setup, $setup_flop_swaps flops for setup, $hold_swaps cells slower for hold,\
+ $flop_swaps capturing flops for hold, [llength $padded] pin buffers, $routed_nets nets routed again"
 close $report
 set summary [open $build/8_post.rpt w]
 puts $summary "threshold_swaps $swaps_total"

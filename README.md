@@ -235,6 +235,17 @@ both levels.
   routing the whole top again (top run 22), and the new route moves setup
   and hold by about 10 ps from the figures it repaired to. (The slice's two M4 markers are gone since slice
   run 13 by a floorplan change, not by the ECO.)
+- The swap rounds of the routed ECO script shared by both levels
+  (`flow/common/eco.tcl`) pass their 4 ps hold margin to
+  `find_timing_paths` in the timer's own units, so that they pick only
+  paths under 0 ps: the margin acts as zero. The top's last ECO stage
+  (`flow/top/8_post.tcl`) had the same fault in its first run of top
+  run 24 and passes its margins in ps since (runs/top_24_post.rst). The
+  shared script is left as it is, since a change to it means the slice's
+  ECO, its views and the top's stages after them run again.
+- The top's last ECO routes only the nets of its pin buffers and their
+  neighbours (117 nets in top run 24), but the router's first passes still
+  visit the whole die, about half an hour each on 14 threads.
 - A request at any port opens every slice's clock gate (the `clk_wake`
   term that needs no arbitration), which costs clock power in slices that
   are not addressed while traffic runs. Idle power is not affected.
