@@ -101,6 +101,12 @@ top 22     scan ports, 8_fix   ECO, final   -10.0    -70.1    -6.0     0        
 top 22     scan ports, 8_fix   sign-off     -10.0    -71.3    -7.7     0         n/a   n/a          `<top_22_fix.rst>`_
 slice 14   rebuilt, 1.6d       sign-off     +0.1     0        +0.3     0         n/a   10,775 um2   `<top_23_rebuild.rst>`_
 top 23     8_fix setup repair  global route -49.9    -3,902   -58.3    0         n/a   13,823 um2   `<top_23_rebuild.rst>`_
+top 23     8_fix hold 12 ps    routed ECO   +4.1     n/a      -25.3    0         n/a   n/a          `<top_23_rebuild.rst>`_
+slice 14   rebuilt, 1.6d       sign-off 2   +0.1     0        +0.3     0         n/a   10,775 um2   `<top_24_post.rst>`_
+top 24     8_fix hold 8 ps     routed ECO   0.0      n/a      +8.0     0         n/a   n/a          `<top_24_post.rst>`_
+top 24     8_fix hold 8 ps     ECO reroute  -5.2     -7.9     -6.1     0         0     n/a          `<top_24_post.rst>`_
+top 24     8_post, 1st         final        -2.8     -2.8     +0.4     0         n/a   n/a          `<top_24_post.rst>`_
+top 24     8_post              final        +2.2     0        +3.6     0         0     n/a          `<top_24_post.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -10,27 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the top is open on setup and hold, and the slice's sign-off under signoff 1.6d is open on its RTL comparison.** The design was rebuilt by make from an empty build folder on a new machine (runs/top_23_rebuild.rst): slice run 14 and top run 22 repeat to the tenth of a picosecond through the top's hold stage. The slice's sign-off on that build passes every other check but fails `rtl`, which earlier signoff versions passed on the same netlist: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop through buffers) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired and reports the outputs and next states that they feed as different, although its help says merged registers are handled. Equivalence with the synthesis netlist and all 24 gate simulations pass. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared; `scripts/rtl_lockstep.sh build/slice/9_final.odb 20000`). Top run 23 adds a setup repair to the routed ECO stage, which reached its 12 ps margin with 16 resizes; its hold repair to 12 ps stopped at the stage's 2% buffer cap and left -25.3 ps before the reroute, so run 23 cannot close hold, and the stage now asks for 8 ps under a 5% cap (not yet run; runs/top_23_rebuild.rst). Top run 22 (runs/top_22_fix.rst: scan ports under each slice, and a routed ECO stage that repairs clock branches, slew and hold and routes the whole top again) reads setup -10.0 ps and hold -7.7 ps (FF) in a partial sign-off, with DRC, routing, LVS, IR and power passing and no pin over the slew limit; the full run ended SIGNOFF FAIL with 25 checks passed, clocks and electrical failing only on pending rows that then matched nothing (port skew, TT clock slew and slew were met; the rows are removed) and levels on the slice's sign-off, which had not been run on that build. The figures below are still run 21's. Slice run 14
-(electrical repair with margins at global route) gives **SIGNOFF PASS**: 27
-checks pass and none is open, with setup +0.12 ps, hold +0.29 ps, 0.33%
-drop and 29.67 mW at the peak workload (runs/slice_14_routed.rst; the
-picture above shows it). The top's last full `signoff run` is top run 21 on
-slice run 14 (runs/top_21_routed.rst), whose slice views now carry a 100 ps
-limit on the edge at every data input, with their late arcs taken at that
-edge: top run 19 had brought edges of up to 1.25 ns to 2,349 slice pins
-that the views did not limit, which is what hid flat timing's misses from
-the top. Run 21 is routed with no marker and its GDS holds the slices'
-layouts; 26 checks pass, among them structure, equivalence and RTL, DRC, LVS, routing, IR (1.53% and 1.48% against 1.7%), all 24 gate simulations and power (137.47 mW at the peak workload), and the clock skew at its registers is 130.0 ps (run 19: 177.4 ps). Setup misses by 36.3 ps on 14 scan inputs of the
-fourth slice in functional mode, hold by 12.6 ps (SS) and 10.3 ps (FF),
-4 pins exceed the slew limit (run 19: 61), 86 port registers lie up to
-87.6 ps from the mean clock arrival at SS and 2 clock pins exceed 60 ps of
-slew at TT, all listed in `signoff/pending`, so the verdict is
-**SIGNOFF OPEN**. All 85 scan chains flush on the routed top. Flat
-timing across the hierarchy still fails but now agrees with the top's own
-timing: setup -33.6 ps on the same scan path (run 19: -85.0 ps into the
-slices' clock gates, which the top did not see), hold -23.8 ps, skew
-110.5 ps against 100 ps (run 19: 132.9 ps). Idle power meets its limit
-(6.61%), and so does the two levels' static drop added at 1.25 times peak power (2.33%).
+**Status: top run 24 meets setup and hold in sign-off in every mode and corner (setup +1.8 ps at SS, hold +2.5 ps at FF); at this commit the run had passed 21 checks, among them routing (no marker, no open), LVS, IR and power, and failed slack only on those two rows, which now match nothing; its DRC, clock and level checks were still running, so the top has no verdict yet. The slice's sign-off under signoff 1.6d is open on its RTL comparison alone.** Top run 24 (runs/top_24_post.rst) is top run 23's build with the routed ECO stage's hold repair at 8 ps under a 5% buffer cap, and a last ECO stage (`flow/top/8_post.tcl`) on the extraction of that stage's new route, which mends with 56 threshold swaps what the reroute took back (setup -5.2 to +1.7 ps, hold -6.1 to +1.4 ps) and puts 7 buffers on five capturing pins, whose 117 nets alone are routed again with no violation; the top's own final timing reads setup +2.2 ps and hold +3.6 ps. In the sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`, top run 24) the slack check finds nothing under the two pending rows for setup and hold, which are removed; structure, equivalence, RTL, gate simulation (24 of 24), power, electrical, LVS, IR and mutants pass. Flat timing across the hierarchy meets slow setup (+0.1 ps) and the skew limit (78.1 ps) but misses fast hold by 9.2 ps out of the slices' L2 request registers into the L2 port's entries, hops that the slice's fast view gives about 10 ps more slack; that stands in `signoff/pending`. The slice's sign-off, run again on the same build (`signoff run signoff/dsa_slice.toml -j 2 --record`), ends SIGNOFF OPEN with 26 checks passed and `rtl` open: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired, although its help says merged registers are handled and earlier versions passed the same netlist. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload, and gave SIGNOFF PASS under the earlier signoff version. All 85 scan chains flush on the routed top of run 24.
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
@@ -39,7 +19,9 @@ Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
 `signoff run signoff/NAME.toml --record`: for the slice on run 14 (commit
-d1b915d; the slice's flow is unchanged since), and for the top on run 21,
+d1b915d; the slice's flow is unchanged since), for the top's setup, hold, routing and LVS on run 24 (its sign-off run read
+before it had finished; flow at commit 66e95ec), and for the rest of the
+top on run 21,
 built on slice run 14 by the flow at commit 89ac762 (its stages from the
 floorplan on were run in a second build folder and moved into `build/top`;
 the flow files are unchanged since). Later commits change records,
@@ -58,14 +40,14 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
 | slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14, earlier signoff version); on the rebuild under signoff 1.6d `rtl` fails and stands in `signoff/pending` | slice sign-off, run 14; rebuild (runs/top_23_rebuild.rst) |
-| top setup slack, every mode and corner | >= 0 | 5 of 6 items met (+111.7 ps TT, +197.4 ps FF, shift +838.2 ps); func SS -36.3 ps on 14 scan inputs of `u_slice3` (TNS -0.159 ns) (run 21; run 19: +0.74 ps with the slice pins' edges unlimited) | top sign-off, top run 21 |
-| top hold slack, every mode and corner | >= 0 | -12.6 ps at SS (17 endpoints, `scan_in[66]` into `u_port1.entries[54]/SI`), -10.3 ps at FF (207 of 37,092 endpoints, TNS -1.16 ns, slice outputs into the L2 port's entries), -5.8 ps at TT (run 21; run 19: -38.0 ps) | top sign-off, top run 21 |
-| top routing, DRC, LVS | no overflow, no marker, clean | global route 0 overflow; detailed route 0 markers after 9 passes, 2,058 mm; sign-off routing, drc (0 violations) and lvs pass | top sign-off, top run 21 |
+| top setup slack, every mode and corner | >= 0 | met: +1.8 ps func SS (`dt0_req_valid` into `dt0_req_ready`), +148.2 ps TT, +230.6 ps FF, shift +842.3 ps (run 24; run 22: -10.0 ps, run 21: -36.3 ps) | top sign-off, top run 24 (slack check; full run not finished) |
+| top hold slack, every mode and corner | >= 0 | met: +2.5 ps at FF (`dt3_req_tile[17]` into `u_port3.entries[620]`), +9.3 ps TT, +14.3 ps SS, the same in shift (run 24; run 22: -7.7 ps at FF, run 21: -12.6 ps) | top sign-off, top run 24 (slack check) |
+| top routing, DRC, LVS | no overflow, no marker, clean | run 24: routing and lvs pass in sign-off, the last ECO's route ends with 0 violations and 0 antenna violations; DRC not yet judged on run 24 (run 21: drc passes, 0 violations) | top sign-off, top run 24 (partial); top run 21 |
 | top slew, port buffers | 320 ps, and 100 ps at slice inputs; a buffer at each port | 4 pins over at SS, worst 338 ps, and at TT, worst 324 ps; no slice input over its limit (run 19: 61 pins up to 371 ps, slice inputs unlimited, up to 1.25 ns); every port buffered | top sign-off, top run 21 |
 | top gate simulation, equivalence, structure | pass | 24 of 24 gate simulations, the idle run included; equiv, rtl and structure pass | top sign-off, top run 21 |
 | top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 130.0 ps, latency 792 ps at SS; 86 of 6,726 port registers over at SS, worst 87.6 ps (one each at TT and FF); 2 clock pins over 60 ps of slew at TT, worst 106.6 ps (run 19: 177.4 ps, one register at 125.5 ps, 7 pins) | top sign-off, top run 21 |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (setup and hold), clocks (port skew, TT clock slew) and electrical (slew) open, each in `signoff/pending`; power 137.47 mW at the peak workload | top sign-off, top run 21 |
-| skew across the hierarchy | <= 100 ps | fails: 110.5 ps at SS, 84.4 ps at FF; flat setup -33.6 ps (`scan_in[55]` into `u_slice3`), hold -23.8 ps (SS) and -23.4 ps (FF) (run 19: 132.9 ps, setup -85.0 ps) | `scripts/flat_timing.sh`, top run 21 with slice run 14 |
+| top sign-off verdict | SIGNOFF PASS | no verdict yet on run 24: 21 checks pass, slack fails only on two pending rows that now match nothing (removed), DRC, clocks and levels were still running; run 22: SIGNOFF FAIL (25 passed); run 21: SIGNOFF OPEN (26 passed), power 137.47 mW | top sign-off, top runs 24 (partial), 22, 21 |
+| skew across the hierarchy | <= 100 ps | met: 78.1 ps at SS, 76.2 ps at FF; flat setup +0.1 ps and hold +5.5 ps at SS, but hold -9.2 ps at FF (TNS -524.2 ps, `u_slice2/l2q_data[68]` into `u_l2_port.entries[1653]`), so the script fails (run 21: 110.5 ps, setup -33.6 ps) | `scripts/flat_timing.sh`, top run 24 with slice run 14 |
 | top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS | top sign-off, top run 21 |
 | static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 and top run 21 sign-off |
 | idle power | <= 15% of peak | met: 6.61% for the block (6.452 of 97.549 mW of standard cells; top 5.524 mW) | `scripts/idle_power.sh`, top run 21 and slice run 14 sign-off |
@@ -76,10 +58,10 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 14, d1b915d |
 | top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
 | placed cells, block | about 111,000 planned | 4 x 74,526 + 93,383 (routed top) = about 391,500 | slice run 14, top run 21 |
-| SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 4.16% (3,887 of 93,383) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 21 |
+| SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 4.40% (4,203 of 95,479) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 24 |
 | mutants | 85% all, 70% control | slice 86.7% and 95%; top 96.7% and 95% (29 of 30, 19 of 20) | slice sign-off, run 14 (d1b915d); top sign-off, run 21 |
 | coverage | 90% lines and branches | slice 98.95% and 99.10%; top 99.25% and 98.88% | slice sign-off, run 14 (d1b915d); top sign-off, run 21 |
-| scan chains | every chain at its stitched length | 85 of 85 on the routed top run 21 with slice run 14 | `scripts/scan_flush_top.sh`, top run 21 final database |
+| scan chains | every chain at its stitched length | 85 of 85 on the routed top run 24 with slice run 14 | `scripts/scan_flush_top.sh`, top run 24 final database |
 
 The cell count is 2.8 times the plan's estimate at synthesis and more after
 the tree, whose hold buffers go mostly to scan inputs. The specification's
