@@ -182,14 +182,16 @@ both levels.
   (top run 21; run 19: 177.4 ps), and 86 of the 6,726 port registers lie
   more than 58.8 ps from the mean arrival at SS, worst 87.6 ps in the L2
   port's entry bank (runs/top_21_routed.rst).
-- Hold at the top misses by 12.6 ps (SS) and 10.3 ps (FF, 207
-  endpoints) on top run 21: scan inputs fed from `scan_in` ports and slice
+- Hold at the top missed by 12.6 ps (SS) and 10.3 ps (FF, 207
+  endpoints) on top run 21, and is met on top run 24 (+2.5 ps at FF) by
+  the routed ECO and the last ECO; on run 21 the misses were scan inputs fed from `scan_in` ports and slice
   outputs into the L2 port's entry registers. The hold stage pads every
   standard-cell input left under 5 ps on the global route's estimate
   (+4.6 ps there), but the extraction of the routed top reads -33.3 ps
   of worst hold slack before the ECO's swaps. Flat timing reads the
   slice-output hops about 13 ps worse again than the slice's views do.
-- Setup at the top misses by 36.3 ps on 14 scan inputs of the fourth slice
+- Setup at the top missed by 36.3 ps on top run 21 (met on run 24,
+  +1.8 ps) on 14 scan inputs of the fourth slice
   in functional mode (`scan_in[55]` into `u_slice3/scan_in[7]`): the
   specification's 590 ps input delay for test pins, 270 ps of SLVT
   buffers across the die, and a slice setup arc taken with a 100 ps edge
@@ -202,7 +204,8 @@ both levels.
   the top computes at a slice pin leaves out the slice's own wire behind
   the pin, so such views would be optimistic, and the flow keeps the
   single arcs at the limit (-36.3 ps against -33.6 ps flat).
-- Skew across the hierarchy is 110.5 ps at SS on top run 21 (84.4 ps at
+- Skew across the hierarchy was 110.5 ps at SS on top run 21 (78.1 ps,
+  within the limit, on top run 24) (84.4 ps at
   FF) against 100 ps: the top's own registers spread over 130 ps and each
   slice's over 88 ps.
 - Routing above M7 was tried (top runs 16 and 17) and dropped: with the
