@@ -35,18 +35,18 @@ dsa_top,bench_tile_cycles,16
 dsa_top,bench_window_end_ns,24660.1
 dsa_top,bench_window_start_ns,2761.8
 dsa_top,bench_write_tile_cycles,16
-dsa_top,cell_area_um2,14216.7
+dsa_top,cell_area_um2,14356.3
 dsa_top,core_area_um2,196055
 dsa_top,die_area_um2,200068
 dsa_top,excepted_endpoints,336
 dsa_top,exceptions,12
 dsa_top,full_tile_lane_cycles,64
-dsa_top,hold_slack_ns,-0.007706
+dsa_top,hold_slack_ns,0.002456
 dsa_top,max_delays_ns,1.176
 dsa_top,partial_tile_lane_cycles,122.12
 dsa_top,period_ns,1.176
-dsa_top,power_mw,18.9163
-dsa_top,setup_slack_ns,-0.010041
+dsa_top,power_mw,137.625
+dsa_top,setup_slack_ns,0.001807
 dsa_top,synth_cells,45745
 dsa_top,timed_endpoints,77055
-dsa_top,wire_length_um,2.04387e+06
+dsa_top,wire_length_um,2.04524e+06

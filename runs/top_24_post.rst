@@ -124,7 +124,7 @@ recorded figure is unchanged (setup +0.12 ps, hold +0.29 ps, 29.668 mW).
 Top sign-off
 ------------
 
-``signoff run signoff/dsa_top.toml -j 12 --record`` on run 24, read while
+``signoff run signoff/dsa_top.toml -j 12 --record`` on run 24, read first while
 its DRC, clock and level checks were still running (1 h 9 min in): 21
 checks pass, among them structure, equiv, rtl, gatesim (24 of 24), power,
 electrical, parasitics, corners, mutants, LVS, IR and routing. The slack
@@ -149,8 +149,15 @@ shift  SS     +842.3    ``u_reg_port.xfer_rdata[26]`` into ``reg_rdata[26]`` (se
 shift  all    as func   the same hold paths as in func
 ====== ====== ========= ======================================================
 
-The two rows are removed from ``signoff/pending``. The full verdict of
-this run, and a run with the rows removed, are not in this record.
+The two rows are removed from ``signoff/pending``. The run then finished
+in 1 h 36 min: ``SIGNOFF FAIL dsa_top (not signed off): 27 passed; failed:
+slack; open: levels``. DRC (3 of 3, 74 min), clocks (16 of 16: the port
+skew and clock slew that run 21 missed are met), constrained, sdc and
+goals pass too. ``levels`` is open because the slice's own sign-off is
+OPEN on its ``tool:`` row (``dsa_slice: build/signoff/dsa_slice/report.json
+says OPEN``). Recorded figures (``runs/signoff.csv``): setup +1.807 ps,
+hold +2.456 ps, power 137.625 mW at the peak workload, cell area
+14,356.3 um2, wire 2,045,240 um.
 
 Own checks on run 24
 --------------------
@@ -167,7 +174,8 @@ Own checks on run 24
   all 85 chains pass as stitched.
 - ``python3 scripts/vt_share.py build/top/9_final.v``: SLVT 4.40% of
   95,479 instances (4,203).
-- ``scripts/idle_power.sh`` and ``scripts/ir_total.py`` need the sign-off
-  run's report, which was not finished; they were not run on run 24.
+- ``python3 scripts/ir_total.py build/signoff/dsa_slice/report.json
+  build/signoff/dsa_top/report.json``: VDD 0.329% + 1.532% = 1.861%,
+  2.327% at 1.25 times peak; VSS 2.254%; under 3%, passes.
 
 The layout picture ``dsa_top_route.png`` shows run 24's final database.

@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: top run 24 meets setup and hold in sign-off in every mode and corner (setup +1.8 ps at SS, hold +2.5 ps at FF); at this commit the run had passed 21 checks, among them routing (no marker, no open), LVS, IR and power, and failed slack only on those two rows, which now match nothing; its DRC, clock and level checks were still running, so the top has no verdict yet. The slice's sign-off under signoff 1.6d is open on its RTL comparison alone.** Top run 24 (runs/top_24_post.rst) is top run 23's build with the routed ECO stage's hold repair at 8 ps under a 5% buffer cap, and a last ECO stage (`flow/top/8_post.tcl`) on the extraction of that stage's new route, which mends with 56 threshold swaps what the reroute took back (setup -5.2 to +1.7 ps, hold -6.1 to +1.4 ps) and puts 7 buffers on five capturing pins, whose 117 nets alone are routed again with no violation; the top's own final timing reads setup +2.2 ps and hold +3.6 ps. In the sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`, top run 24) the slack check finds nothing under the two pending rows for setup and hold, which are removed; structure, equivalence, RTL, gate simulation (24 of 24), power, electrical, LVS, IR and mutants pass. Flat timing across the hierarchy meets slow setup (+0.1 ps) and the skew limit (78.1 ps) but misses fast hold by 9.2 ps out of the slices' L2 request registers into the L2 port's entries, hops that the slice's fast view gives about 10 ps more slack; that stands in `signoff/pending`. The slice's sign-off, run again on the same build (`signoff run signoff/dsa_slice.toml -j 2 --record`), ends SIGNOFF OPEN with 26 checks passed and `rtl` open: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired, although its help says merged registers are handled and earlier versions passed the same netlist. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload, and gave SIGNOFF PASS under the earlier signoff version. All 85 scan chains flush on the routed top of run 24.
+**Status: top run 24 meets setup and hold in sign-off in every mode and corner (setup +1.8 ps at SS, hold +2.5 ps at FF); the full run ends SIGNOFF FAIL with 27 checks passed, DRC, LVS, routing, clocks, IR and power among them; slack fails only on the two pending rows for setup and hold, which now match nothing and are removed, and levels is open on the slice's own open verdict. The slice's sign-off under signoff 1.6d is open on its RTL comparison alone.** Top run 24 (runs/top_24_post.rst) is top run 23's build with the routed ECO stage's hold repair at 8 ps under a 5% buffer cap, and a last ECO stage (`flow/top/8_post.tcl`) on the extraction of that stage's new route, which mends with 56 threshold swaps what the reroute took back (setup -5.2 to +1.7 ps, hold -6.1 to +1.4 ps) and puts 7 buffers on five capturing pins, whose 117 nets alone are routed again with no violation; the top's own final timing reads setup +2.2 ps and hold +3.6 ps. In the sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`, top run 24, 1 h 36 min) the slack check finds nothing under the two pending rows for setup and hold; structure, equivalence, RTL, gate simulation (24 of 24), power (137.63 mW at the peak workload), electrical, LVS, IR, DRC, clocks and mutants pass. Flat timing across the hierarchy meets slow setup (+0.1 ps) and the skew limit (78.1 ps) but misses fast hold by 9.2 ps out of the slices' L2 request registers into the L2 port's entries, hops that the slice's fast view gives about 10 ps more slack; that stands in `signoff/pending`. The slice's sign-off, run again on the same build (`signoff run signoff/dsa_slice.toml -j 2 --record`), ends SIGNOFF OPEN with 26 checks passed and `rtl` open: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired, although its help says merged registers are handled and earlier versions passed the same netlist. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload, and gave SIGNOFF PASS under the earlier signoff version. All 85 scan chains flush on the routed top of run 24.
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
@@ -19,9 +19,9 @@ Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
 `signoff run signoff/NAME.toml --record`: for the slice on run 14 (commit
-d1b915d; the slice's flow is unchanged since), for the top's setup, hold, routing and LVS on run 24 (its sign-off run read
-before it had finished; flow at commit 66e95ec), and for the rest of the
-top on run 21,
+d1b915d; the slice's flow is unchanged since), for the top's setup, hold, routing, DRC, LVS, verdict and the two levels'
+drop on run 24 (flow at commit 66e95ec), and for the rest of the top on
+run 21,
 built on slice run 14 by the flow at commit 89ac762 (its stages from the
 floorplan on were run in a second build folder and moved into `build/top`;
 the flow files are unchanged since). Later commits change records,
@@ -40,16 +40,16 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
 | slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14, earlier signoff version); on the rebuild under signoff 1.6d `rtl` fails and stands in `signoff/pending` | slice sign-off, run 14; rebuild (runs/top_23_rebuild.rst) |
-| top setup slack, every mode and corner | >= 0 | met: +1.8 ps func SS (`dt0_req_valid` into `dt0_req_ready`), +148.2 ps TT, +230.6 ps FF, shift +842.3 ps (run 24; run 22: -10.0 ps, run 21: -36.3 ps) | top sign-off, top run 24 (slack check; full run not finished) |
-| top hold slack, every mode and corner | >= 0 | met: +2.5 ps at FF (`dt3_req_tile[17]` into `u_port3.entries[620]`), +9.3 ps TT, +14.3 ps SS, the same in shift (run 24; run 22: -7.7 ps at FF, run 21: -12.6 ps) | top sign-off, top run 24 (slack check) |
-| top routing, DRC, LVS | no overflow, no marker, clean | run 24: routing and lvs pass in sign-off, the last ECO's route ends with 0 violations and 0 antenna violations; DRC not yet judged on run 24 (run 21: drc passes, 0 violations) | top sign-off, top run 24 (partial); top run 21 |
+| top setup slack, every mode and corner | >= 0 | met: +1.8 ps func SS (`dt0_req_valid` into `dt0_req_ready`), +148.2 ps TT, +230.6 ps FF, shift +842.3 ps (run 24; run 22: -10.0 ps, run 21: -36.3 ps) | top sign-off, top run 24 |
+| top hold slack, every mode and corner | >= 0 | met: +2.5 ps at FF (`dt3_req_tile[17]` into `u_port3.entries[620]`), +9.3 ps TT, +14.3 ps SS, the same in shift (run 24; run 22: -7.7 ps at FF, run 21: -12.6 ps) | top sign-off, top run 24 |
+| top routing, DRC, LVS | no overflow, no marker, clean | run 24: routing, drc (3 of 3) and lvs pass in sign-off; the last ECO's route ends with 0 violations and 0 antenna violations | top sign-off, top run 24 |
 | top slew, port buffers | 320 ps, and 100 ps at slice inputs; a buffer at each port | 4 pins over at SS, worst 338 ps, and at TT, worst 324 ps; no slice input over its limit (run 19: 61 pins up to 371 ps, slice inputs unlimited, up to 1.25 ns); every port buffered | top sign-off, top run 21 |
 | top gate simulation, equivalence, structure | pass | 24 of 24 gate simulations, the idle run included; equiv, rtl and structure pass | top sign-off, top run 21 |
 | top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 130.0 ps, latency 792 ps at SS; 86 of 6,726 port registers over at SS, worst 87.6 ps (one each at TT and FF); 2 clock pins over 60 ps of slew at TT, worst 106.6 ps (run 19: 177.4 ps, one register at 125.5 ps, 7 pins) | top sign-off, top run 21 |
-| top sign-off verdict | SIGNOFF PASS | no verdict yet on run 24: 21 checks pass, slack fails only on two pending rows that now match nothing (removed), DRC, clocks and levels were still running; run 22: SIGNOFF FAIL (25 passed); run 21: SIGNOFF OPEN (26 passed), power 137.47 mW | top sign-off, top runs 24 (partial), 22, 21 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on run 24: 27 checks pass; slack fails only on two pending rows that matched nothing (removed since), levels open on the slice's OPEN verdict; power 137.63 mW at the peak workload (run 21: SIGNOFF OPEN, 26 passed) | top sign-off, top run 24 |
 | skew across the hierarchy | <= 100 ps | met: 78.1 ps at SS, 76.2 ps at FF; flat setup +0.1 ps and hold +5.5 ps at SS, but hold -9.2 ps at FF (TNS -524.2 ps, `u_slice2/l2q_data[68]` into `u_l2_port.entries[1653]`), so the script fails (run 21: 110.5 ps, setup -33.6 ps) | `scripts/flat_timing.sh`, top run 24 with slice run 14 |
 | top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS | top sign-off, top run 21 |
-| static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 and top run 21 sign-off |
+| static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 (second 1.6d run) and top run 24 sign-off |
 | idle power | <= 15% of peak | met: 6.61% for the block (6.452 of 97.549 mW of standard cells; top 5.524 mW) | `scripts/idle_power.sh`, top run 21 and slice run 14 sign-off |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
