@@ -159,6 +159,14 @@ says OPEN``). Recorded figures (``runs/signoff.csv``): setup +1.807 ps,
 hold +2.456 ps, power 137.625 mW at the peak workload, cell area
 14,356.3 um2, wire 2,045,240 um.
 
+With the two rows removed, the slack check alone
+(``signoff run signoff/dsa_top.toml --only slack -j 6 --out
+build/signoff_top_slack``, 17 min) passes: ``PASS  slack  36 of 36 items
+passed``, setup +1.807 ps and hold +2.456 ps; that run's verdict is
+``SIGNOFF PARTIAL``, since it runs one check. A full run with the rows
+removed has not been made; from the checks above, its verdict would rest
+on ``levels``, open while the slice's ``tool:`` row stands.
+
 Own checks on run 24
 --------------------
 

@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: top run 24 meets setup and hold in sign-off in every mode and corner (setup +1.8 ps at SS, hold +2.5 ps at FF); the full run ends SIGNOFF FAIL with 27 checks passed, DRC, LVS, routing, clocks, IR and power among them; slack fails only on the two pending rows for setup and hold, which now match nothing and are removed, and levels is open on the slice's own open verdict. The slice's sign-off under signoff 1.6d is open on its RTL comparison alone.** Top run 24 (runs/top_24_post.rst) is top run 23's build with the routed ECO stage's hold repair at 8 ps under a 5% buffer cap, and a last ECO stage (`flow/top/8_post.tcl`) on the extraction of that stage's new route, which mends with 56 threshold swaps what the reroute took back (setup -5.2 to +1.7 ps, hold -6.1 to +1.4 ps) and puts 7 buffers on five capturing pins, whose 117 nets alone are routed again with no violation; the top's own final timing reads setup +2.2 ps and hold +3.6 ps. In the sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`, top run 24, 1 h 36 min) the slack check finds nothing under the two pending rows for setup and hold; structure, equivalence, RTL, gate simulation (24 of 24), power (137.63 mW at the peak workload), electrical, LVS, IR, DRC, clocks and mutants pass. Flat timing across the hierarchy meets slow setup (+0.1 ps) and the skew limit (78.1 ps) but misses fast hold by 9.2 ps out of the slices' L2 request registers into the L2 port's entries, hops that the slice's fast view gives about 10 ps more slack; that stands in `signoff/pending`. The slice's sign-off, run again on the same build (`signoff run signoff/dsa_slice.toml -j 2 --record`), ends SIGNOFF OPEN with 26 checks passed and `rtl` open: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired, although its help says merged registers are handled and earlier versions passed the same netlist. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload, and gave SIGNOFF PASS under the earlier signoff version. All 85 scan chains flush on the routed top of run 24.
+**Status: top run 24 meets setup and hold in sign-off in every mode and corner (setup +1.8 ps at SS, hold +2.5 ps at FF); the full run ends SIGNOFF FAIL with 27 checks passed, DRC, LVS, routing, clocks, IR and power among them; slack fails only on the two pending rows for setup and hold, which now match nothing and are removed, and levels is open on the slice's own open verdict. With the rows removed, the slack check run alone passes 36 of 36 items (`signoff run signoff/dsa_top.toml --only slack --out build/signoff_top_slack`); a full run with them removed has not been made. The slice's sign-off under signoff 1.6d is open on its RTL comparison alone.** Top run 24 (runs/top_24_post.rst) is top run 23's build with the routed ECO stage's hold repair at 8 ps under a 5% buffer cap, and a last ECO stage (`flow/top/8_post.tcl`) on the extraction of that stage's new route, which mends with 56 threshold swaps what the reroute took back (setup -5.2 to +1.7 ps, hold -6.1 to +1.4 ps) and puts 7 buffers on five capturing pins, whose 117 nets alone are routed again with no violation; the top's own final timing reads setup +2.2 ps and hold +3.6 ps. In the sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`, top run 24, 1 h 36 min) the slack check finds nothing under the two pending rows for setup and hold; structure, equivalence, RTL, gate simulation (24 of 24), power (137.63 mW at the peak workload), electrical, LVS, IR, DRC, clocks and mutants pass. Flat timing across the hierarchy meets slow setup (+0.1 ps) and the skew limit (78.1 ps) but misses fast hold by 9.2 ps out of the slices' L2 request registers into the L2 port's entries, hops that the slice's fast view gives about 10 ps more slack; that stands in `signoff/pending`. The slice's sign-off, run again on the same build (`signoff run signoff/dsa_slice.toml -j 2 --record`), ends SIGNOFF OPEN with 26 checks passed and `rtl` open: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired, although its help says merged registers are handled and earlier versions passed the same netlist. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload, and gave SIGNOFF PASS under the earlier signoff version. All 85 scan chains flush on the routed top of run 24.
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
