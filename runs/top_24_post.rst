@@ -185,5 +185,8 @@ Own checks on run 24
 - ``python3 scripts/ir_total.py build/signoff/dsa_slice/report.json
   build/signoff/dsa_top/report.json``: VDD 0.329% + 1.532% = 1.861%,
   2.327% at 1.25 times peak; VSS 2.254%; under 3%, passes.
+- ``scripts/idle_power.sh`` on the two sign-off reports: idle standard-cell
+  power 6.678 mW against 97.704 mW at the peak workload for the block (top
+  5.750 of 14.952 mW; slice 0.232 of 20.688 mW), 6.83%, within 15%; passes.
 
 The layout picture ``dsa_top_route.png`` shows run 24's final database.

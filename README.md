@@ -50,7 +50,7 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | skew across the hierarchy | <= 100 ps | met: 78.1 ps at SS, 76.2 ps at FF; flat setup +0.1 ps and hold +5.5 ps at SS, but hold -9.2 ps at FF (TNS -524.2 ps, `u_slice2/l2q_data[68]` into `u_l2_port.entries[1653]`), so the script fails (run 21: 110.5 ps, setup -33.6 ps) | `scripts/flat_timing.sh`, top run 24 with slice run 14 |
 | top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS | top sign-off, top run 21 |
 | static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 (second 1.6d run) and top run 24 sign-off |
-| idle power | <= 15% of peak | met: 6.61% for the block (6.452 of 97.549 mW of standard cells; top 5.524 mW) | `scripts/idle_power.sh`, top run 21 and slice run 14 sign-off |
+| idle power | <= 15% of peak | met: 6.83% for the block (6.678 of 97.704 mW of standard cells; top 5.750 mW) (run 21: 6.61%) | `scripts/idle_power.sh`, top run 24 and slice run 14 sign-off |
 | full-tile cycles x lanes | <= 64 | 16 x 4 = 64 | bench `stream`, d21d6ed |
 | partial-tile cycles x lanes | <= 128 | 30.53 x 4 = 122 | bench `workload`, d21d6ed |
 | hit latency | <= 7 cycles | 7 | bench `latency`, d21d6ed |
