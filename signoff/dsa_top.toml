@@ -32,11 +32,15 @@ name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 lib = { slow = "build/sram_views/fakeram7_64x256.lib", fast = "build/sram_views/fakeram7_64x256.lib", typical = "build/sram_views/fakeram7_64x256.lib" }
 
+# The slow corner reads the slice view whose clock-to-output arcs take the
+# latest arrival, for setup; the fast and typical corners read the early
+# views, whose arcs take the earliest, for hold (setup there has over 140 ps
+# of slack, and flat timing checks both at the slow and fast corners).
 [[macro]]
 name = "dsa_slice"
 lef = "build/top/views/dsa_slice.lef"
 gds = "build/slice/9_final.gds"
-lib = { slow = "build/top/views/dsa_slice_slow.lib", fast = "build/top/views/dsa_slice_fast.lib", typical = "build/top/views/dsa_slice_typical.lib" }
+lib = { slow = "build/top/views/dsa_slice_slow.lib", fast = "build/top/views/dsa_slice_fast_min.lib", typical = "build/top/views/dsa_slice_typical_min.lib" }
 
 # SCAN
 [[inserted]]

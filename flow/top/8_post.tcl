@@ -6,9 +6,12 @@
 # what is left with changes that keep the wires: threshold swaps between
 # flavours that share a layout. Hold misses that the swaps cannot reach get
 # a buffer on the capturing pin, and only the nets of those buffers and
-# their neighbours are routed again.
+# their neighbours are routed again. Hold at the fast corner is read on the
+# slice's early view, whose clock-to-output arcs take the earliest arrival:
+# on the latest-arrival view that the stages before read, hold out of the
+# slices into the L2 port read 11 ps better than flat timing did (run 24).
 source flow/common/openroad.tcl
-source flow/top/slice_views.tcl
+source flow/top/slice_views_final.tcl
 set_thread_count 8
 set build $::env(BUILD_DIR)
 read_db $build/8_fix.odb
@@ -418,7 +421,8 @@ if {[llength $padded]} {
   # The router can stop with DRT-1231 on a pin of a net that was not
   # touched (top run 21's trials): that net loses its wires too and the
   # route runs again, three times at most.
-  set_thread_count 14
+  # Twelve threads leave three cores to a sign-off run beside the route.
+  set_thread_count 12
   for {set attempt 1} {1} {incr attempt} {
     set route_log $build/8_post_route_$attempt.log
     utl::teeFileBegin $route_log

@@ -1,5 +1,5 @@
 source flow/common/openroad.tcl
-source flow/top/slice_views.tcl
+source flow/top/slice_views_final.tcl
 set build $::env(BUILD_DIR)
 read_db $build/8_post.odb
 source $platform_dir/setRC.tcl

@@ -27,6 +27,9 @@ SLICE_ABSTRACT_DB ?= $(SLICE_BUILD)/9_final.odb
 SLICE_ABSTRACT_SPEF ?= $(SLICE_BUILD)/9_final.spef
 SLICE_CLOCK_TREE ?= 1
 TOP_VIEW_FILES := $(TOP_VIEWS)/dsa_slice.lef $(TOP_VIEWS)/dsa_slice_slow.lib $(TOP_VIEWS)/dsa_slice_fast.lib $(TOP_VIEWS)/dsa_slice_typical.lib
+# The early views (clock-to-output arcs at the earliest arrival) serve hold
+# in the last ECO, the final timing and sign-off's fast corner.
+TOP_MIN_VIEW_FILES := $(TOP_VIEWS)/dsa_slice_slow_min.lib $(TOP_VIEWS)/dsa_slice_fast_min.lib $(TOP_VIEWS)/dsa_slice_typical_min.lib
 TOP_EARLY_VIEW_FILES := $(TOP_VIEWS_EARLY)/dsa_slice.lef $(TOP_VIEWS_EARLY)/dsa_slice_slow.lib $(TOP_VIEWS_EARLY)/dsa_slice_fast.lib $(TOP_VIEWS_EARLY)/dsa_slice_typical.lib
 VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS) VIEW_NAME=dsa_slice VIEW_DB=$(SLICE_ABSTRACT_DB) VIEW_SPEF=$(SLICE_ABSTRACT_SPEF) VIEW_SDC=$(SLICE_SDC) CLOCK_TREE=$(SLICE_CLOCK_TREE)
 EARLY_VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS_EARLY) VIEW_NAME=dsa_slice VIEW_DB=$(SLICE_EARLY_DB) VIEW_SPEF= VIEW_ESTIMATE=global_routing VIEW_SDC=$(SLICE_SDC) CLOCK_TREE=1
@@ -46,7 +49,7 @@ $(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.hash
 	$(call write_views,$(VIEW_ENV),$(TOP_VIEWS))
 	touch $@
 
-$(TOP_VIEW_FILES): $(TOP_VIEWS)/views.done ;
+$(TOP_VIEW_FILES) $(TOP_MIN_VIEW_FILES): $(TOP_VIEWS)/views.done ;
 
 $(TOP_VIEWS_EARLY)/views.hash: $(SLICE_EARLY_DB) flow/common/views.tcl $(SLICE_SDC) flow/common/platform.tcl $(PLATFORM_COPY)/lib.hash FORCE
 	@mkdir -p $(TOP_VIEWS_EARLY)
@@ -145,7 +148,7 @@ $(T)/8_fix.odb: $(T)/8_fix.hash
 # The last ECO, on the extraction of the routed ECO's new route: threshold
 # swaps in place, and buffers on capturing pins with only their nets and
 # their neighbours' routed again.
-$(T)/8_post.hash: $(T)/8_fix.odb flow/top/8_post.tcl flow/top/wire_rc.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) FORCE
+$(T)/8_post.hash: $(T)/8_fix.odb flow/top/8_post.tcl flow/top/slice_views_final.tcl flow/top/wire_rc.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) $(TOP_MIN_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/8_post.odb: $(T)/8_post.hash
@@ -153,7 +156,7 @@ $(T)/8_post.odb: $(T)/8_post.hash
 	$(TOP_FINAL_ENV) $(OPENROAD) flow/top/8_post.tcl 2>&1 | tee $(T)/8_post.log
 
 # The slice's layout goes into the top's GDS, read after the kit's cells.
-$(T)/9_final.hash: $(T)/8_post.odb flow/top/9_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) FORCE
+$(T)/9_final.hash: $(T)/8_post.odb flow/top/9_final.tcl flow/top/slice_views_final.tcl flow/common/gds_merge.py $(SLICE_BUILD)/9_final.gds $(TOP_SDC) $(TOP_OPENROAD_COMMON) $(TOP_VIEW_FILES) $(TOP_MIN_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/9_final.odb: $(T)/9_final.hash
@@ -229,7 +232,7 @@ $(HANDOFF)/dsa_top/views.done: $(T)/9_final.odb flow/common/views.tcl $(TOP_VIEW
 
 handoff: $(HANDOFF)/dsa_top/views.done $(SLICE_BUILD)/9_final.odb
 	mkdir -p $(HANDOFF)/dsa_slice
-	cp $(TOP_VIEW_FILES) $(HANDOFF)/dsa_slice/
+	cp $(TOP_VIEW_FILES) $(TOP_MIN_VIEW_FILES) $(HANDOFF)/dsa_slice/
 	for level in slice top; do \
 	  name=dsa_$$level; \
 	  cp build/$$level/9_final.gds $(HANDOFF)/$$name/$$name.gds; \
