@@ -108,6 +108,7 @@ top 24     8_fix hold 8 ps     ECO reroute  -5.2     -7.9     -6.1     0        
 top 24     8_post, 1st         final        -2.8     -2.8     +0.4     0         n/a   n/a          `<top_24_post.rst>`_
 top 24     8_post              final        +2.2     0        +3.6     0         0     n/a          `<top_24_post.rst>`_
 top 24     8_post              sign-off     +1.8     0        +2.5     0         0     14,356 um2   `<top_24_post.rst>`_
+top 25     8_post early views  last ECO     +1.7     n/a      -9.3     0         n/a   n/a          `<top_25_early_views.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -137,14 +137,6 @@ both levels.
 
 ## Known weaknesses
 
-- The slice's RTL comparison is open: signoff 1.6d does not pair the
-  registers that synthesis merged or recoded (`l2q_mask`'s bytes, bits of
-  the decoder's `tile_first_end` and `tile_width`, the encoder's flops
-  named after the wires `beat_end` and `lane_shift`) and fails the check
-  (runs/top_23_rebuild.rst). The own lockstep simulation that stands in
-  (`scripts/rtl_lockstep.sh`) compares outputs only, over random inputs, so
-  it is no proof. Keeping flip-flop names through synthesis would need a
-  new layout of both levels.
 - An L2 return that no read asked for leaves the slice's return decoder
   reading descriptors that were never written: its valids go unknown in
   the RTL and the netlist's response outputs unknown (the lockstep run with
@@ -188,8 +180,20 @@ both levels.
   outputs into the L2 port's entry registers. The hold stage pads every
   standard-cell input left under 5 ps on the global route's estimate
   (+4.6 ps there), but the extraction of the routed top reads -33.3 ps
-  of worst hold slack before the ECO's swaps. Flat timing reads the
-  slice-output hops about 13 ps worse again than the slice's views do.
+  of worst hold slack before the ECO's swaps. Flat timing read the
+  slice-output hops of run 24 about 11 ps worse than the slice's fast view
+  did: the view writer took every clock-to-output arc from the latest
+  arrival and counted the slice constraints' output load twice. The early
+  views of run 25 mend that for the last ECO, the final timing and
+  sign-off's fast and typical corners (runs/top_25_early_views.rst).
+- The top's stages up to the routed ECO (`8_eco`, `8_fix`) still read the
+  latest-arrival views at every corner, which are right for setup and
+  optimistic for hold at the slice outputs by up to 14.5 ps at the fast
+  corner; only the last ECO sees those misses. Sign-off's slow corner
+  also reads the latest-arrival view, so hold at SS through the views is
+  optimistic by up to 31 ps at the slice outputs; flat timing's slow
+  hold is the check that covers it. The top's own hand-off views are
+  written with the slice's latest-arrival views loaded.
 - Setup at the top missed by 36.3 ps on top run 21 (met on run 24,
   +1.8 ps) on 14 scan inputs of the fourth slice
   in functional mode (`scan_in[55]` into `u_slice3/scan_in[7]`): the
