@@ -154,9 +154,20 @@ both levels.
   (`dsa_read_return.v:141`), which cannot be full before its twin queue is;
   and a victim-choice term (`dsa_size_cache.v:198`) whose state reading the
   RTL shows to be unreachable. These rest on reading the RTL, not on a proof.
-- A four-state Icarus run of traffic showed the slice's read-return row
-  strobe going unknown at the first row of a cleared tile; the two-state
-  bench passes from zero and from random starts. Not yet traced.
+- A cleared tile takes no sectors, so the return decoder never writes the
+  header registers of its queue entry (`tile_first_end`, `tile_length`
+  and the rest have no reset). In a four-state Icarus run with traffic,
+  the first cleared tile in an entry that has not yet held a packed tile
+  makes `sector` unknown, and the unknown spreads through `issue` to the
+  row strobe `rsp_push` and stays, so that the slice delivers no more
+  rows. In hardware every value gives the same result: a code-0 tile
+  keeps `cur_in_tile` and `next_in_tile` low and clears `sector` at its
+  last beat. A single-slice trace bench (outside the repository) passed
+  from 128 random starts of these registers and with all 512 values of
+  `tile_first_end`; a copy of the decoder whose header selects constants
+  for code 0, as it does for raw tiles, ran four-state with no unknown.
+  `scripts/run_xcheck.sh` holds every request and return valid low, so it
+  does not see this. The fix waits for the RTL to be opened again.
 - The scan chains are stitched by placement before the clock tree. The
   top's tree stage reorders its own 21 chains by clock arrival (top run 13),
   which cut its hold buffers from 18,075 to 15,407; the slice's chains are
@@ -240,8 +251,13 @@ both levels.
   are not addressed while traffic runs. Idle power is not affected.
 - The SRAMs have typical views only, so every timing and power figure on an
   SRAM path is an estimate.
-- Yosys warns of constant drivers on a loop variable in the encoder
-  (`dsa_encoder.v:47`); not yet looked into.
+- Yosys's check pass warns of constant drivers at `dsa_encoder.v:47`.
+  The encoder shares one module-level `integer i` as the loop index of a
+  clocked block and of five combinational blocks, and `proc` makes a
+  32-bit register of the clocked use, whose output meets the exit value
+  that the other loops leave on `i`. Nothing reads `i` once the loops are
+  unrolled, so `opt_clean` removes that register and none of it reaches
+  the netlist. A local index in each loop would silence the warning.
 
 ## Tools
 
