@@ -161,7 +161,8 @@ slice-cts: $(B)/6_cts.odb
 slice-grt: $(B)/7_grt.odb
 slice-route: $(B)/8_route.odb
 slice-eco: $(B)/8_eco.odb
-slice-final: $(B)/9_final.odb
+# The SRAM views come too, so that sign-off can run on the result.
+slice-final: $(B)/9_final.odb $(SRAM_VIEWS)/views.done
 
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final
 

@@ -186,7 +186,7 @@ top-route: $(T)/8_route.odb
 top-eco: $(T)/8_eco.odb
 top-fix: $(T)/8_fix.odb
 top-post: $(T)/8_post.odb
-top-final: $(T)/9_final.odb
+top-final: $(T)/9_final.odb $(SRAM_VIEWS)/views.done
 
 # PICTURE
 # Drawn from the placed database: slices and SRAMs in grey, flops coloured by
