@@ -84,3 +84,46 @@ Rebuild on the new machine
 
 The build folder starts empty. ``make ci`` in a fresh clone with an empty
 home folder, at commit 2c79ae8: ``8 passed, 0 failed``.
+
+Every stage repeats slice run 14 and top run 24 to the tenth of a
+picosecond (stage reports):
+
+========================= ============================ ============================
+Stage                     Earlier run                  This build
+========================= ============================ ============================
+slice global route        -17.2 / -17.6 / +3.0         -17.2 / -17.6 / +3.0
+slice final               +0.1 / 0 / +0.3              +0.1 / 0.0 / +0.3
+slice detailed route      0 violations                 0 violations, 0 antennas
+top global route          -49.9 / -3,901.7 / -58.3,    -49.9 / -3,901.7 / -58.3,
+                          88,158 cells                 88,158 cells
+top hold stage            +4.7 ps                      +4.7 ps
+top detailed route        0 violations                 0 violations
+top ECO swaps             540                          540
+top routed ECO, before    setup +0.4, hold -33.6       setup +0.4, hold -33.6
+========================= ============================ ============================
+
+(setup WNS / TNS / hold WNS, in ps.)
+
+The slice took 1 h 42 min from synthesis to GDS (its detailed route on
+5 threads beside the top's early stages), and the top 2 h 20 min from
+synthesis to the end of its detailed route (14 threads, partly beside the
+slice's route and sign-off).
+
+Slice sign-off
+--------------
+
+``signoff run signoff/dsa_slice.toml -j 3 --record`` on this build, in
+51 minutes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS dsa_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The recorded figures equal slice run 14's (``runs/signoff.csv`` is
+unchanged): setup +0.117 ps, hold +0.285 ps, 29.668 mW at the peak
+workload, 63,707 cells after synthesis. A first attempt straight after
+``make slice-final`` failed 17 checks at once, because the SRAM views
+without power groups that sign-off reads had not been written
+(``there is no file build/sram_views/fakeram7_128x64.lib``). The make
+targets ``slice-final`` and ``top-final`` now write them too.

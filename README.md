@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: top run 24 meets setup and hold in sign-off in every mode and corner (setup +1.8 ps at SS, hold +2.5 ps at FF); the full run ends SIGNOFF FAIL with 27 checks passed, DRC, LVS, routing, clocks, IR and power among them; slack fails only on the two pending rows for setup and hold, which now match nothing and are removed, and levels is open on the slice's own open verdict. With the rows removed, the slack check run alone passes 36 of 36 items (`signoff run signoff/dsa_top.toml --only slack --out build/signoff_top_slack`); a full run with them removed has not been made. The slice's sign-off under signoff 1.6d is open on its RTL comparison alone.** Top run 24 (runs/top_24_post.rst) is top run 23's build with the routed ECO stage's hold repair at 8 ps under a 5% buffer cap, and a last ECO stage (`flow/top/8_post.tcl`) on the extraction of that stage's new route, which mends with 56 threshold swaps what the reroute took back (setup -5.2 to +1.7 ps, hold -6.1 to +1.4 ps) and puts 7 buffers on five capturing pins, whose 117 nets alone are routed again with no violation; the top's own final timing reads setup +2.2 ps and hold +3.6 ps. In the sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`, top run 24, 1 h 36 min) the slack check finds nothing under the two pending rows for setup and hold; structure, equivalence, RTL, gate simulation (24 of 24), power (137.63 mW at the peak workload), electrical, LVS, IR, DRC, clocks and mutants pass. Flat timing across the hierarchy meets slow setup (+0.1 ps) and the skew limit (78.1 ps) but misses fast hold by 9.2 ps out of the slices' L2 request registers into the L2 port's entries, hops that the slice's fast view gives about 10 ps more slack; that stands in `signoff/pending`. The slice's sign-off, run again on the same build (`signoff run signoff/dsa_slice.toml -j 2 --record`), ends SIGNOFF OPEN with 26 checks passed and `rtl` open: synthesis merged registers that always hold equal values (each byte of the registered output `l2q_mask` drives its eight bits from one flop) or recoded them (bits of the decoder's `tile_first_end` and `tile_width`), and signoff 1.6d leaves these unpaired, although its help says merged registers are handled and earlier versions passed the same netlist. The item stands in `signoff/pending` as a `tool:` row (`dsa_slice:rtl`); in its place the project's own `scripts/rtl_lockstep.sh` runs the RTL and the final netlist side by side under random functional-mode inputs and passes: no output bit differs or is unknown in 20,000 cycles (12,245,752 bits compared). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload, and gave SIGNOFF PASS under the earlier signoff version. All 85 scan chains flush on the routed top of run 24.
+**Status: the slice is signed off under signoff 1.6d (SIGNOFF PASS, 27 checks, on its third build from committed files, commit 93e3161). The top is not signed off.** Its last complete run, top run 24 (runs/top_24_post.rst), met setup (+1.8 ps at SS) and read hold at +2.5 ps at FF in sign-off, with 27 checks passed, DRC, LVS, routing, clocks, IR and power (137.63 mW at the peak workload) among them. That hold figure rests on slice views whose clock-to-output arcs were taken from the latest arrival, and is optimistic: with early views (arcs at the earliest arrival) the same database reads -11.3 ps at FF, and flat timing across the hierarchy reads -9.2 ps, both out of the slices' L2 request registers into the L2 port's entries (runs/top_25_early_views.rst). Top run 25 takes the early views into the last ECO stage (`flow/top/8_post.tcl`), the final timing and sign-off's fast and typical corners. Its first try ended with the machine before its route was done. On the new machine both levels were built again from an empty build folder, and every stage repeats slice run 14 and top run 24 to the tenth of a picosecond through the top's ECO swaps. The top's routed ECO, last ECO and sign-off are still to run. Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload. All 85 scan chains flush on the routed top of run 24.
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
@@ -19,7 +19,8 @@ Figures are from the runs named, at the commit given, at SS for setup and FF
 for hold unless the corner is named, with scan flops, clock gates, 5% OCV
 (10% on the SRAMs) and 35 ps uncertainty. Sign-off figures come from
 `signoff run signoff/NAME.toml --record`: for the slice on run 14 (commit
-d1b915d; the slice's flow is unchanged since), for the top's setup, hold, routing, DRC, LVS, verdict and the two levels'
+d1b915d; the slice's flow is unchanged since, and its third build gave the
+same figures at commit 93e3161), for the top's setup, hold, routing, DRC, LVS, verdict and the two levels'
 drop on run 24 (flow at commit 66e95ec), and for the rest of the top on
 run 21,
 built on slice run 14 by the flow at commit 89ac762 (its stages from the
@@ -39,9 +40,9 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, run 14 |
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
-| slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14, earlier signoff version); on the rebuild under signoff 1.6d `rtl` fails and stands in `signoff/pending` | slice sign-off, run 14; rebuild (runs/top_23_rebuild.rst) |
+| slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14 under an earlier signoff version, and its third build under signoff 1.6d) | slice sign-off, run 14; third build (runs/top_25_early_views.rst, 93e3161) |
 | top setup slack, every mode and corner | >= 0 | met: +1.8 ps func SS (`dt0_req_valid` into `dt0_req_ready`), +148.2 ps TT, +230.6 ps FF, shift +842.3 ps (run 24; run 22: -10.0 ps, run 21: -36.3 ps) | top sign-off, top run 24 |
-| top hold slack, every mode and corner | >= 0 | met: +2.5 ps at FF (`dt3_req_tile[17]` into `u_port3.entries[620]`), +9.3 ps TT, +14.3 ps SS, the same in shift (run 24; run 22: -7.7 ps at FF, run 21: -12.6 ps) | top sign-off, top run 24 |
+| top hold slack, every mode and corner | >= 0 | not met: sign-off read +2.5 ps at FF (`dt3_req_tile[17]` into `u_port3.entries[620]`), +9.3 ps TT, +14.3 ps SS on the latest-arrival slice views, but the early views read -11.3 ps at FF (170 endpoints under 0 ps) and -3.4 ps at TT on the same database (run 24; run 22: -7.7 ps at FF, run 21: -12.6 ps) | top sign-off, top run 24; early-view timing of run 24's final database (runs/top_25_early_views.rst) |
 | top routing, DRC, LVS | no overflow, no marker, clean | run 24: routing, drc (3 of 3) and lvs pass in sign-off; the last ECO's route ends with 0 violations and 0 antenna violations | top sign-off, top run 24 |
 | top slew, port buffers | 320 ps, and 100 ps at slice inputs; a buffer at each port | 4 pins over at SS, worst 338 ps, and at TT, worst 324 ps; no slice input over its limit (run 19: 61 pins up to 371 ps, slice inputs unlimited, up to 1.25 ns); every port buffered | top sign-off, top run 21 |
 | top gate simulation, equivalence, structure | pass | 24 of 24 gate simulations, the idle run included; equiv, rtl and structure pass | top sign-off, top run 21 |
@@ -71,7 +72,7 @@ Outline at RTL freeze: slice 139.860 x 209.250 um die at 52.1% utilization
 after routing (48.0% at the floorplan; core W:H 1:1.5), top 599.508 x
 333.720 um with 11.916 um channels and a 120.150 um band (top run 14's
 floorplan report). CI's `make ci` passes in a fresh clone with an empty home folder (8
-passed, 0 failed; commit 43451a0, about 18 minutes).
+passed, 0 failed; commit 2c79ae8 on the current machine, about 20 minutes).
 
 ## RTL freeze
 
