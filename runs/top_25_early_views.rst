@@ -127,3 +127,5 @@ workload, 63,707 cells after synthesis. A first attempt straight after
 without power groups that sign-off reads had not been written
 (``there is no file build/sram_views/fakeram7_128x64.lib``). The make
 targets ``slice-final`` and ``top-final`` now write them too.
+
+``make ci`` in a fresh clone at commit 81705c4, after the make change: ``8 passed, 0 failed``.

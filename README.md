@@ -72,7 +72,7 @@ Outline at RTL freeze: slice 139.860 x 209.250 um die at 52.1% utilization
 after routing (48.0% at the floorplan; core W:H 1:1.5), top 599.508 x
 333.720 um with 11.916 um channels and a 120.150 um band (top run 14's
 floorplan report). CI's `make ci` passes in a fresh clone with an empty home folder (8
-passed, 0 failed; commit 2c79ae8 on the current machine, about 20 minutes).
+passed, 0 failed; commit 81705c4 on the current machine, about 22 minutes).
 
 ## RTL freeze
 
