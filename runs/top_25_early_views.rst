@@ -129,3 +129,22 @@ without power groups that sign-off reads had not been written
 targets ``slice-final`` and ``top-final`` now write them too.
 
 ``make ci`` in a fresh clone at commit 81705c4, after the make change: ``8 passed, 0 failed``.
+
+Top run 25 to its final database
+--------------------------------
+
+The routed ECO stage repeats run 24 (its reroute took 1 h 25 min on
+14 threads with the machine otherwise idle, no violation), and the last
+ECO stage repeats the first try's report line for line (setup -5.2 to
++1.7 ps, hold -12.5 to -9.3 ps after the swaps, 422 pin buffers, 6,027
+nets routed again). Its route ended with no violation after 1 h 9 min
+(10,968 violations after the first pass), and no antenna violation
+(ANT-0001, ANT-0002). The final timing (``9_final.rpt``), with the
+latest-arrival slow view and the early fast view::
+
+    setup_wns_ps 2.1
+    setup_tns_ps 0.0
+    hold_wns_ps 1.4
+
+``python3 scripts/vt_share.py build/top/9_final.v``: SLVT 4.38% of
+95,894 instances (4,203), within 28%.
