@@ -42,13 +42,13 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
 | slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14 under an earlier signoff version, and its third build under signoff 1.6d) | slice sign-off, run 14; third build (runs/top_25_early_views.rst, 93e3161) |
 | top setup slack, every mode and corner | >= 0 | met: +1.8 ps func SS (`dt0_req_valid` into `dt0_req_ready`), +148.2 ps TT, +230.6 ps FF, shift +842.3 ps (run 24; run 22: -10.0 ps, run 21: -36.3 ps) | top sign-off, top run 24 |
-| top hold slack, every mode and corner | >= 0 | not met: sign-off read +2.5 ps at FF (`dt3_req_tile[17]` into `u_port3.entries[620]`), +9.3 ps TT, +14.3 ps SS on the latest-arrival slice views, but the early views read -11.3 ps at FF (170 endpoints under 0 ps) and -3.4 ps at TT on the same database (run 24; run 22: -7.7 ps at FF, run 21: -12.6 ps) | top sign-off, top run 24; early-view timing of run 24's final database (runs/top_25_early_views.rst) |
+| top hold slack, every mode and corner | >= 0 | met in sign-off's slack check on run 25 (36 of 36 items, early slice views at FF and TT); the top's final timing reads +1.4 ps at FF. Run 24 read +2.5 ps in sign-off on the latest-arrival views, but -11.3 ps at FF on the early views (run 22: -7.7 ps, run 21: -12.6 ps) | top sign-off, top run 25 (runs/top_25_early_views.rst) |
 | top routing, DRC, LVS | no overflow, no marker, clean | run 24: routing, drc (3 of 3) and lvs pass in sign-off; the last ECO's route ends with 0 violations and 0 antenna violations | top sign-off, top run 24 |
 | top slew, port buffers | 320 ps, and 100 ps at slice inputs; a buffer at each port | 4 pins over at SS, worst 338 ps, and at TT, worst 324 ps; no slice input over its limit (run 19: 61 pins up to 371 ps, slice inputs unlimited, up to 1.25 ns); every port buffered | top sign-off, top run 21 |
 | top gate simulation, equivalence, structure | pass | 24 of 24 gate simulations, the idle run included; equiv, rtl and structure pass | top sign-off, top run 21 |
 | top clock skew and port skew | part of 100 ps; ports within 58.8 ps of the mean | skew 130.0 ps, latency 792 ps at SS; 86 of 6,726 port registers over at SS, worst 87.6 ps (one each at TT and FF); 2 clock pins over 60 ps of slew at TT, worst 106.6 ps (run 19: 177.4 ps, one register at 125.5 ps, 7 pins) | top sign-off, top run 21 |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on run 24: 27 checks pass; slack fails only on two pending rows that matched nothing (removed since), levels open on the slice's OPEN verdict; power 137.63 mW at the peak workload (run 21: SIGNOFF OPEN, 26 passed) | top sign-off, top run 24 |
-| skew across the hierarchy | <= 100 ps | met: 78.1 ps at SS, 76.2 ps at FF; flat setup +0.1 ps and hold +5.5 ps at SS, but hold -9.2 ps at FF (TNS -524.2 ps, `u_slice2/l2q_data[68]` into `u_l2_port.entries[1653]`), so the script fails (run 21: 110.5 ps, setup -33.6 ps) | `scripts/flat_timing.sh`, top run 24 with slice run 14 |
+| skew across the hierarchy | <= 100 ps | met: 78.1 ps at SS, 76.2 ps at FF; flat setup +0.1 ps and hold +5.5 ps at SS, but hold -0.6 ps at FF (TNS -0.9 ps, 2 endpoints, `dt3_req_data[36]` into `u_port3.entries[351]`), so the script fails (run 24: hold -9.2 ps at FF out of the slices; run 21: 110.5 ps, setup -33.6 ps) | `scripts/flat_timing.sh`, one corner a run, top run 25 with slice run 14 |
 | top static IR drop | <= 1.7% (the top's share) | met: 1.53% VDD, 1.48% VSS | top sign-off, top run 21 |
 | static IR drop, both levels added | < 3% at 1.25 x peak | met: 2.33% VDD, 2.25% VSS (slice 0.33% + top 1.53% on VDD, x1.25) | `scripts/ir_total.py`, slice run 14 (second 1.6d run) and top run 24 sign-off |
 | idle power | <= 15% of peak | met: 6.83% for the block (6.678 of 97.704 mW of standard cells; top 5.750 mW) (run 21: 6.61%) | `scripts/idle_power.sh`, top run 24 and slice run 14 sign-off |
@@ -59,7 +59,7 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice cells after synthesis | <= 72,000 (1.5 x 48,000), buffers aside | 58,005 logic cells of 63,707 (size check passes) | slice sign-off, slice run 14, d1b915d |
 | top cells after synthesis | <= 45,000 (1.5 x 30,000), buffers aside | 45,751 mapped cells with buffers and ties (Yosys); the size check passed at 45,819 with them (e83b45f) | top run 12 synthesis, d21d6ed |
 | placed cells, block | about 111,000 planned | 4 x 74,526 + 93,383 (routed top) = about 391,500 | slice run 14, top run 21 |
-| SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 4.40% (4,203 of 95,479) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 24 |
+| SLVT share of instances | <= 28% | slice 3.65% (2,720 of 74,526); top 4.38% (4,203 of 95,894) | `scripts/vt_share.py` on each final netlist, slice run 14 (d1b915d), top run 25 |
 | mutants | 85% all, 70% control | slice 86.7% and 95%; top 96.7% and 95% (29 of 30, 19 of 20) | slice sign-off, run 14 (d1b915d); top sign-off, run 21 |
 | coverage | 90% lines and branches | slice 98.95% and 99.10%; top 99.25% and 98.88% | slice sign-off, run 14 (d1b915d); top sign-off, run 21 |
 | scan chains | every chain at its stitched length | 85 of 85 on the routed top run 24 with slice run 14 | `scripts/scan_flush_top.sh`, top run 24 final database |
