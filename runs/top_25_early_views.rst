@@ -148,3 +148,22 @@ latest-arrival slow view and the early fast view::
 
 ``python3 scripts/vt_share.py build/top/9_final.v``: SLVT 4.38% of
 95,894 instances (4,203), within 28%.
+
+Own checks and sign-off on run 25
+---------------------------------
+
+- ``scripts/flat_timing.sh --corner slow --threads 2`` passes: setup
+  +0.1 ps, hold +5.5 ps, skew across the hierarchy 78.1 ps.
+- ``scripts/flat_timing.sh --corner fast --threads 2`` fails on hold
+  -0.6 ps (TNS -0.9 ps, two endpoints): ``dt3_req_data[36]`` into
+  ``u_port3.entries[351]`` and ``dt2_req_data[185]`` into
+  ``u_port2.entries[185]``. These are top paths from ports, whose input
+  delay counts from the clock at a slice register
+  (``u_slice3/u_input.u_beats.entries[2][74]``, 437.6 ps flat). The
+  hops out of the slices into the L2 port, -9.2 ps on run 24, now meet
+  (worst out of a slice +2.6 ps). Skew 76.2 ps.
+- ``signoff run signoff/dsa_top.toml -j 12 --record``: lock, size,
+  placement, structure, bench, equiv, grid, design, crossings, coverage,
+  rtl, parasitics, electrical, corners, slack (36 of 36), gatesim (24 of
+  24), macros, power, lvs, mutants, ir and routing pass. DRC, clocks and
+  the verdict were still running when this was written.
