@@ -30,6 +30,15 @@ read_sdc constraints/dsa_top.func.sdc
 # -6.0 ps), and setup the same (-10.0 ps).
 set setup_margin 3.0
 set hold_margin 4.0
+# Paths from the input ports take a wider hold margin for the capturing-pin
+# buffers. Their input delay counts from the clock at one slice register,
+# whose latency sign-off reads from the slice's view and flat timing reads
+# through the slice's own tree: on run 25 flat timing read -0.6 ps at the
+# fast corner on two such paths (dt3_req_data[36] into u_port3.entries[351])
+# where this flow's final timing read at least +1.4 ps. Their setup slack is
+# hundreds of picoseconds, so a buffer costs nothing there.
+set port_hold_margin 8.0
+set port_inputs [all_inputs -no_clocks]
 
 set report [open $build/8_post_report.rpt w]
 proc note {text} {
@@ -311,6 +320,13 @@ for {set round 0} {$round < 4} {incr round} {
                       -group_path_count 500 -endpoint_path_count 1] {
     lappend found [get_full_name [get_property $path_end endpoint]]
   }
+  set port_found 0
+  foreach path_end [find_timing_paths -path_delay min -from $port_inputs -slack_max $port_hold_margin \
+                      -group_path_count 500 -endpoint_path_count 1] {
+    lappend found [get_full_name [get_property $path_end endpoint]]
+    incr port_found
+  }
+  set found [lsort -unique $found]
   set pins {}
   foreach name $found {
     set slash [string last / $name]
@@ -347,7 +363,7 @@ for {set round 0} {$round < 4} {incr round} {
     $buffer setPlacementStatus PLACED
     lappend padded [list $name $buffer $net $fed]
   }
-  note "buffer round $round: [llength $pins] capturing pins"
+  note "buffer round $round: [llength $pins] capturing pins ($port_found endpoints from input ports under [format %.1f $port_hold_margin] ps)"
 }
 note "buffers on capturing pins: [llength $padded]; kept for setup: $kept_for_setup; slice inputs left: $slice_ends"
 
