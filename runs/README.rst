@@ -112,6 +112,7 @@ top 25     8_post early views  last ECO     +1.7     n/a      -9.3     0        
 slice 14   rebuilt, 1.6d       sign-off 3   +0.1     0        +0.3     0         0     10,775 um2   `<top_25_early_views.rst>`_
 top 25     rebuilt             ECO swaps    +0.4     n/a      -33.6    0         0     n/a          `<top_25_early_views.rst>`_
 top 25     8_post early views  final        +2.1     0        +1.4     0         0     n/a          `<top_25_early_views.rst>`_
+slice 14   rebuilt, 1.6d       sign-off 4   +0.1     0        +0.3     0         0     10,775 um2   `<top_26_port_margin.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to
