@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the slice is signed off under signoff 1.6d (SIGNOFF PASS, 27 checks, on its third build from committed files, commit 93e3161). The top is not signed off.** Its last complete run, top run 24 (runs/top_24_post.rst), met setup (+1.8 ps at SS) and read hold at +2.5 ps at FF in sign-off, with 27 checks passed, DRC, LVS, routing, clocks, IR and power (137.63 mW at the peak workload) among them. That hold figure rests on slice views whose clock-to-output arcs were taken from the latest arrival, and is optimistic: with early views (arcs at the earliest arrival) the same database reads -11.3 ps at FF, and flat timing across the hierarchy reads -9.2 ps, both out of the slices' L2 request registers into the L2 port's entries (runs/top_25_early_views.rst). Top run 25 takes the early views into the last ECO stage (`flow/top/8_post.tcl`), the final timing and sign-off's fast and typical corners. Its first try ended with the machine before its route was done. On the new machine both levels were built again from an empty build folder, and every stage repeats slice run 14 and top run 24 to the tenth of a picosecond through the top's ECO swaps. Top run 25 then reached its final database with a clean route, and its own final timing reads setup +2.1 ps at SS and hold +1.4 ps at FF on the early views; in its sign-off run (`signoff run signoff/dsa_top.toml -j 12 --record`) slack passes 36 of 36 items, with DRC, clocks and the verdict still running when this was written. Flat timing across the hierarchy meets the slow corner and the skew limit, and misses fast hold by 0.6 ps on two of the top's own port-input paths (`signoff/pending`). Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload. All 85 scan chains flush on the routed top of run 24.
+**Status: the slice is signed off under signoff 1.6d (SIGNOFF PASS, 27 checks), most recently on its fourth build from committed files (runs/top_26_port_margin.rst). The top is not signed off.** Its last complete sign-off run, top run 24 (runs/top_24_post.rst), met setup (+1.8 ps at SS) with 27 checks passed, DRC, LVS, routing, clocks, IR and power (137.63 mW at the peak workload) among them, but read hold on slice views whose clock-to-output arcs take the latest arrival, which is optimistic: with early views (arcs at the earliest arrival) the same database reads -11.3 ps at FF (runs/top_25_early_views.rst). Top run 25 takes the early views into the last ECO stage (`flow/top/8_post.tcl`), the final timing and sign-off's fast and typical corners: its final timing read setup +2.1 ps and hold +1.4 ps, and in its sign-off run slack passed 36 of 36 items, with lock, size, placement, structure, bench, equiv, grid, design, crossings, coverage, rtl, parasitics, electrical, corners, gatesim, macros, power, lvs, mutants, ir and routing passing too; DRC, clocks and the verdict had not finished when that machine was stopped, and the run was lost with it. Flat timing across the hierarchy on run 25 met the slow corner and the skew limit and missed fast hold by 0.6 ps on two of the top's own port-input paths (`signoff/pending`). Top run 26 (runs/top_26_port_margin.rst) gives paths from input ports a hold margin of 8 ps in the last ECO stage to answer that miss; it was built again from an empty build folder, and it repeats run 25 to the tenth of a picosecond up to the last ECO stage, which was routing when this was written. Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload. All 85 scan chains flush on the routed top of run 24.
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
