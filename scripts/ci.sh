@@ -28,6 +28,11 @@ judge() {
 make --no-print-directory build/platform/lib.done sram-views > "$out/platform.log" 2>&1
 judge platform $?
 
+# ROUTE GUARD
+# The parser that reads the global router's overflow (flow/top/route_guard.tcl).
+openroad -no_init -no_splash -exit tests/route_guard_test.tcl > "$out/route_guard.log" 2>&1
+judge route_guard $?
+
 # FUNCTION GROUPS AND SLICE PLACEMENT, SIDE BY SIDE
 signoff run signoff/dsa_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top_function" > "$out/top_function.log" 2>&1 &
 top_function=$!

@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/slice_views.tcl
+source flow/top/route_guard.tcl
 set_thread_count 6
 set build $::env(BUILD_DIR)
 read_db $build/6_cts.odb
@@ -80,7 +81,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $build/7_grt_congestion.rpt
+end_incremental_route $build/7_grt_congestion.rpt
 check_placement -verbose
 
 # CLOCK BALANCE ON THE ROUTE
@@ -95,7 +96,7 @@ global_route -start_incremental
 balance_routed_groups $block clk $clock_buffer \
   [slice_view_insertion $views_dir/dsa_slice_slow.lib] 12.0 $build/7_grt_balance.rpt
 detailed_placement
-global_route -end_incremental -verbose
+end_incremental_route $build/7_grt_congestion_balance.rpt
 estimate_parasitics -global_routing
 read_sdc constraints/dsa_top.func.sdc
 

@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/top/slice_views.tcl
+source flow/top/route_guard.tcl
 set_thread_count 4
 set build $::env(BUILD_DIR)
 read_db $build/7_grt.odb
@@ -37,7 +38,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_iterat
   puts "hold repair stopped at its buffer cap ($message)"
 }
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $build/7_hold_congestion.rpt
+end_incremental_route $build/7_hold_congestion.rpt
 
 # PADDING ON THE PIN
 # What the repair leaves are mostly scan inputs fed straight from a flop of
@@ -106,7 +107,7 @@ proc pad_inputs {block master margin setup_floor report_file} {
 global_route -start_incremental
 pad_inputs $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] 5.0 60.0 $build/7_hold_pad.rpt
 detailed_placement
-global_route -end_incremental -verbose
+end_incremental_route $build/7_hold_congestion_pad.rpt
 check_placement -verbose
 
 # REPORTS

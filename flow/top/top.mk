@@ -107,13 +107,13 @@ $(T)/6_cts.hash: $(T)/5_place.odb flow/top/6_cts.tcl flow/top/clock_balance.tcl 
 $(T)/6_cts.odb: $(T)/6_cts.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/6_cts.tcl 2>&1 | tee $(T)/6_cts.log
 
-$(T)/7_grt.hash: $(T)/6_cts.odb flow/top/7_grt.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
+$(T)/7_grt.hash: $(T)/6_cts.odb flow/top/7_grt.tcl flow/top/route_guard.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/7_grt.odb: $(T)/7_grt.hash
 	$(TOP_ENV) $(OPENROAD) flow/top/7_grt.tcl 2>&1 | tee $(T)/7_grt.log
 
-$(T)/7_hold.hash: $(T)/7_grt.odb flow/top/7_hold.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
+$(T)/7_hold.hash: $(T)/7_grt.odb flow/top/7_hold.tcl flow/top/route_guard.tcl $(TOP_SDC) flow/top/wire_rc.tcl $(TOP_OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T)/7_hold.odb: $(T)/7_hold.hash

@@ -71,8 +71,9 @@ Sizing section gives the counts at both lane counts and where the flops go.
 Outline at RTL freeze: slice 139.860 x 209.250 um die at 52.1% utilization
 after routing (48.0% at the floorplan; core W:H 1:1.5), top 599.508 x
 333.720 um with 11.916 um channels and a 120.150 um band (top run 14's
-floorplan report). CI's `make ci` passes in a fresh clone with an empty home folder (8
-passed, 0 failed; commit 81705c4 on the current machine, about 22 minutes).
+floorplan report). CI's `make ci` passed in a fresh clone with an empty home folder at
+commit 87f4806 (8 passed, 0 failed, about 21 minutes, on the machine of the
+fifth build); the route guard's test came after that run.
 
 ## RTL freeze
 
@@ -111,7 +112,8 @@ result and may be a link to a cache folder.
 
 ## Tests
 
-The test command is `make ci`. It runs sign-off's `lock`, `design`, `bench`
+The test command is `make ci`. It runs the route guard's parser test
+(`tests/route_guard_test.tcl`), sign-off's `lock`, `design`, `bench`
 and `mutants` checks at both levels and `coverage` at the top, the slice
 through global placement with the flow's placement and floorplan checks
 (each of which must also reject five faulty databases in `tests/cases/`),
@@ -131,6 +133,7 @@ The project's own checks, each seen to fail on the bad input named:
 | `scripts/ir_total.py` | the two levels' static drop added per rail and scaled to 1.25 times peak power, under 3% | `tests/cases/ir_total_top_over.json` and the missing-section cases |
 | `scripts/rtl_lockstep.sh [DATABASE] [CYCLES]` | the slice's RTL and final netlist side by side under random functional-mode inputs, L2 returns only for requested reads (Icarus, SRAMs by the fixed-choice models in `tests/equiv`): no output bit may differ or be unknown in the netlist where the RTL's is known, and the RTL must show requests, responses, L2 requests and register acknowledges | `LOCKSTEP_EDIT=tests/cases/lockstep_rb_ack_inverted.sed` (284 mismatches in 300 cycles) |
 | `scripts/sram_views.py` | writes the SRAM views without power groups; fails if any is left | |
+| `flow/top/route_guard.tcl` (`tests/route_guard_test.tcl`) | overflow left by an incremental global route before detailed routing, read from the router's own congestion table; any overflow sends the top to a full global route, and overflow after that stops the stage | `tests/cases/route_guard_garbled.txt` (table cut short) |
 | `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed database | `tests/cases/floorplan_*.tcl` |
 
 `make signoff` runs all of them on the final databases, after sign-off at
