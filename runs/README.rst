@@ -113,6 +113,12 @@ slice 14   rebuilt, 1.6d       sign-off 3   +0.1     0        +0.3     0        
 top 25     rebuilt             ECO swaps    +0.4     n/a      -33.6    0         0     n/a          `<top_25_early_views.rst>`_
 top 25     8_post early views  final        +2.1     0        +1.4     0         0     n/a          `<top_25_early_views.rst>`_
 slice 14   rebuilt, 1.6d       sign-off 4   +0.1     0        +0.3     0         0     10,775 um2   `<top_26_port_margin.rst>`_
+top 26     8_post port margin  ECO swaps    +0.4     n/a      -33.6    0         0     n/a          `<top_26_port_margin.rst>`_
+top 26     8_post port margin  last ECO     +1.7     n/a      -9.3     0         n/a   n/a          `<top_26_port_margin.rst>`_
+slice 14   fifth build         global route -17.1    -24.6    +6.0     0         n/a   10,758 um2   `<top_27_route_guard.rst>`_
+slice 14   fifth build         sign-off     +6.0     0        +0.02    0         0     10,758 um2   `<top_27_route_guard.rst>`_
+top 27     route guard         global route -79.1    -5,840   -50.5    0         n/a   13,774 um2   `<top_27_route_guard.rst>`_
+top 27     route guard         hold repair  -79.1    -5,848   +5.0     0         n/a   n/a          `<top_27_route_guard.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -11,18 +11,18 @@ dsa_slice,bench_tile_cycles,16
 dsa_slice,bench_window_end_ns,24660.1
 dsa_slice,bench_window_start_ns,2761.8
 dsa_slice,bench_write_tile_cycles,16
-dsa_slice,cell_area_um2,10775.2
+dsa_slice,cell_area_um2,10758.4
 dsa_slice,core_area_um2,28889.8
 dsa_slice,die_area_um2,29265.7
 dsa_slice,excepted_endpoints,0
 dsa_slice,exceptions,2
-dsa_slice,hold_slack_ns,0.000285
+dsa_slice,hold_slack_ns,2e-05
 dsa_slice,period_ns,1.176
-dsa_slice,power_mw,29.6681
-dsa_slice,setup_slack_ns,0.000117
+dsa_slice,power_mw,29.6611
+dsa_slice,setup_slack_ns,0.006006
 dsa_slice,synth_cells,63707
 dsa_slice,timed_endpoints,55172
-dsa_slice,wire_length_um,564424
+dsa_slice,wire_length_um,563843
 dsa_top,bench_dirty_miss_cycles,114
 dsa_top,bench_hit_latency_cycles,7
 dsa_top,bench_idle_end_ns,5509

@@ -48,5 +48,14 @@ once the slice's final database was there.
 - Top ECO swaps (``8_eco.log``): 540 threshold swaps, setup +0.4 ps,
   hold -33.6 ps, as runs 24 and 25.
 
-The routed ECO stage, the last ECO stage and the final stage were running
-when this part of the record was written.
+The routed ECO stage ended (before its route: setup 0.0 ps, hold +8.0 ps;
+2,826 cells changed; its route ended with 0 violations), and the last ECO
+stage (``8_post.log``) read setup -5.2 ps and hold -12.5 ps on that route's
+extraction, +1.7 / -9.3 ps after its threshold swaps (as run 25), and put
+524 buffers on capturing pins in four rounds (332, 155, 34 and 3; 128 of
+them on endpoints of paths from input ports), against run 25's 422. Its
+route's first pass left 14,046 violations (run 25: 10,968). The machine was
+stopped while that route ran, and the build folder was lost with it: run
+26's final timing, flat timing and sign-off were never read. The next build
+(``runs/top_27_route_guard.rst``) ran on a new machine that does not repeat
+these databases.
