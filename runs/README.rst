@@ -119,6 +119,9 @@ slice 14   fifth build         global route -17.1    -24.6    +6.0     0        
 slice 14   fifth build         sign-off     +6.0     0        +0.02    0         0     10,758 um2   `<top_27_route_guard.rst>`_
 top 27     route guard         global route -79.1    -5,840   -50.5    0         n/a   13,774 um2   `<top_27_route_guard.rst>`_
 top 27     route guard         hold repair  -79.1    -5,848   +5.0     0         n/a   n/a          `<top_27_route_guard.rst>`_
+top 27     route guard         detail route n/a      n/a      n/a      0         0     n/a          `<top_27_route_guard.rst>`_
+top 27     route guard         ECO swaps    -44.1    n/a      -19.2    0         0     n/a          `<top_27_route_guard.rst>`_
+top 27     route guard         routed ECO   +12.5    n/a      +8.0     0         n/a   n/a          `<top_27_route_guard.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -111,5 +111,33 @@ the global route's estimate, with 98,164 instances.
 CI at commit aaaef70 (fresh clone, empty home folder): 9 passed, 0 failed,
 12 minutes.
 
-The detailed route and the ECO stages were running when this part of the
-record was written.
+Detailed route and ECO swaps
+----------------------------
+
+The detailed route (``8_route.tcl``, 14 threads, 1 h 11 min) went through
+six passes, 42,385, 6,832, 4,610, 207, 8 and 0 violations, and ended with
+no unrouted net and no violation (``8_route.rpt``).
+
+The ECO stage's threshold swaps on the route's extraction with the
+routed slice's views (``8_eco.log``)::
+
+    eco: before, setup -90.8 ps, hold -26.0 ps
+    eco: setup round 0, 627 cells to SLVT, setup -44.1 ps
+    eco: hold round 0 undone, it cost setup or hold
+    eco: 662 threshold swaps in place, setup -44.1 ps, hold -19.2 ps
+
+Runs 24 to 26 came out of the same stage at +0.4 / -33.6 ps with 540 swaps:
+the full route after the balance left this build 45 ps further from setup,
+and the swaps alone do not reach it.
+
+The routed ECO stage (``8_fix.tcl``) then repaired it on the routed
+extraction before routing again (``8_fix_report.rpt``): setup -44.1 ps and
+hold -19.2 ps at its start, 184 clock cells to SLVT (registers beyond 50 ps
+of the mean arrival: 680 to 0), 16 far registers moved to a nearer leaf,
+setup repair to +12.6 ps, hold repair to +8.0 ps, with setup +12.5 ps and 2
+slew violations left before routing; 2,168 cells changed or added, and the
+wires of all 92,436 nets taken off for a full detailed route from the
+guides.
+
+The routed ECO's route, the last ECO stage and the final stage were running
+when this part of the record was written.
