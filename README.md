@@ -10,7 +10,7 @@ SRAMs each) around the top logic (`dsa_top`, two SRAMs), 22 SRAMs in all.
 
 ![dsa_slice routed (slice run 14): SRAMs in dark grey on the west and north edges, flops coloured by unit, filler and decap left out](runs/dsa_slice_route.png)
 
-**Status: the slice is signed off under signoff 1.6d (SIGNOFF PASS, 27 checks), most recently on its fourth build from committed files (runs/top_26_port_margin.rst). The top is not signed off.** Its last complete sign-off run, top run 24 (runs/top_24_post.rst), met setup (+1.8 ps at SS) with 27 checks passed, DRC, LVS, routing, clocks, IR and power (137.63 mW at the peak workload) among them, but read hold on slice views whose clock-to-output arcs take the latest arrival, which is optimistic: with early views (arcs at the earliest arrival) the same database reads -11.3 ps at FF (runs/top_25_early_views.rst). Top run 25 takes the early views into the last ECO stage (`flow/top/8_post.tcl`), the final timing and sign-off's fast and typical corners: its final timing read setup +2.1 ps and hold +1.4 ps, and in its sign-off run slack passed 36 of 36 items, with lock, size, placement, structure, bench, equiv, grid, design, crossings, coverage, rtl, parasitics, electrical, corners, gatesim, macros, power, lvs, mutants, ir and routing passing too; DRC, clocks and the verdict had not finished when that machine was stopped, and the run was lost with it. Flat timing across the hierarchy on run 25 met the slow corner and the skew limit and missed fast hold by 0.6 ps on two of the top's own port-input paths (`signoff/pending`). Top run 26 (runs/top_26_port_margin.rst) gives paths from input ports a hold margin of 8 ps in the last ECO stage to answer that miss; it was built again from an empty build folder, and it repeats run 25 to the tenth of a picosecond up to the last ECO stage, which was routing when this was written. Slice run 14 (runs/slice_14_routed.rst; the picture above shows it) has setup +0.12 ps, hold +0.29 ps, 0.33% drop and 29.67 mW at the peak workload. All 85 scan chains flush on the routed top of run 24.
+**Status: the slice is signed off under signoff 1.6d (SIGNOFF PASS, 27 checks), most recently on its fifth build from committed files, on a new machine (runs/top_27_route_guard.rst): setup +6.0 ps, hold +0.02 ps, 0.33% drop, 29.66 mW at the peak workload. The top is not signed off.** Its last complete sign-off run, top run 24 (runs/top_24_post.rst), met setup (+1.8 ps at SS) with 27 checks passed, DRC, LVS, routing, clocks, IR and power (137.63 mW at the peak workload) among them, but read hold on slice views whose clock-to-output arcs take the latest arrival, which is optimistic: with early views (arcs at the earliest arrival) the same database reads -11.3 ps at FF (runs/top_25_early_views.rst). Top run 25 takes the early views into the last ECO stage (`flow/top/8_post.tcl`), the final timing and sign-off's fast and typical corners: its final timing read setup +2.1 ps and hold +1.4 ps, and in its sign-off run slack passed 36 of 36 items with 21 other checks; DRC, clocks and the verdict had not finished when that machine was stopped, and the run was lost with it. Flat timing across the hierarchy on run 25 missed fast hold by 0.6 ps on two of the top's own port-input paths (`signoff/pending`). Top run 26 (runs/top_26_port_margin.rst) gives paths from input ports a hold margin of 8 ps in the last ECO stage; its machine was stopped in that stage's route. Top run 27 (runs/top_27_route_guard.rst) is the same flow on a new machine, whose tools do not repeat the earlier databases from global route on: there the clock balance's incremental global route left one overflow and stopped the stage, and the route guard (`flow/top/route_guard.tcl`) now sends such a design to a full global route. Run 27 routed with no violation, and its routed ECO stage took setup from -44.1 to +12.5 ps and hold from -19.2 to +8.0 ps before routing again; its last stages were running when this was written. All 85 scan chains flush on the routed top of run 24.
 The RTL is frozen at commit d21d6ed (below).
 
 ## Targets and results
@@ -40,7 +40,7 @@ figure on an SRAM path, and the SRAM power, is an estimate.
 | slice gate simulation, equivalence, crossings | pass | pass (24 items, from random and all-ones starts) | slice sign-off, run 14 |
 | slice clock skew at its registers | part of 100 ps | 67 ps, insertion 419 ps; port registers within 35.3 ps of the mean (58.8) | slice sign-off, run 14 |
 | slice power, peak workload | | 29.67 mW, 8.98 mW of it the SRAMs at the specified figures | slice sign-off, run 14 |
-| slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14 under an earlier signoff version, and its third build under signoff 1.6d) | slice sign-off, run 14; third build (runs/top_25_early_views.rst, 93e3161) |
+| slice sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, none open (run 14 under an earlier signoff version, its third and fourth builds under signoff 1.6d, and its fifth build on a new machine: setup +6.0 ps, hold +0.02 ps, 29.66 mW) | slice sign-off, run 14; third build (runs/top_25_early_views.rst, 93e3161); fifth build (runs/top_27_route_guard.rst, 87f4806) |
 | top setup slack, every mode and corner | >= 0 | met: +1.8 ps func SS (`dt0_req_valid` into `dt0_req_ready`), +148.2 ps TT, +230.6 ps FF, shift +842.3 ps (run 24; run 22: -10.0 ps, run 21: -36.3 ps) | top sign-off, top run 24 |
 | top hold slack, every mode and corner | >= 0 | met in sign-off's slack check on run 25 (36 of 36 items, early slice views at FF and TT); the top's final timing reads +1.4 ps at FF. Run 24 read +2.5 ps in sign-off on the latest-arrival views, but -11.3 ps at FF on the early views (run 22: -7.7 ps, run 21: -12.6 ps) | top sign-off, top run 25 (runs/top_25_early_views.rst) |
 | top routing, DRC, LVS | no overflow, no marker, clean | run 24: routing, drc (3 of 3) and lvs pass in sign-off; the last ECO's route ends with 0 violations and 0 antenna violations | top sign-off, top run 24 |
