@@ -122,6 +122,8 @@ top 27     route guard         hold repair  -79.1    -5,848   +5.0     0        
 top 27     route guard         detail route n/a      n/a      n/a      0         0     n/a          `<top_27_route_guard.rst>`_
 top 27     route guard         ECO swaps    -44.1    n/a      -19.2    0         0     n/a          `<top_27_route_guard.rst>`_
 top 27     route guard         routed ECO   +12.5    n/a      +8.0     0         n/a   n/a          `<top_27_route_guard.rst>`_
+top 27     route guard         ECO reroute  -56.0    -62.5    -41.4    0         0     n/a          `<top_27_route_guard.rst>`_
+top 27     route guard         last ECO     -54.1    -54.1    -8.9     0         n/a   n/a          `<top_27_route_guard.rst>`_
 ========== =================== ============ ======== ======== ======== ========= ===== ============ ================================
 
 The RTL is frozen at commit d21d6ed, after slice run 12 and top runs 8 to

@@ -139,5 +139,48 @@ slew violations left before routing; 2,168 cells changed or added, and the
 wires of all 92,436 nets taken off for a full detailed route from the
 guides.
 
-The routed ECO's route, the last ECO stage and the final stage were running
-when this part of the record was written.
+The routed ECO's route
+----------------------
+
+The route from the guides (14 threads, about 55 minutes) went through six
+passes, 43,604, 6,687, 4,467, 176, 6 and 0 violations, with no marker left
+(``8_fix_drc.rpt`` empty). On that route's extraction the last ECO stage
+(``8_post_report.rpt``) found::
+
+    before: setup -56.0 ps (TNS -62.5), hold -41.4 ps (TNS -390.7)
+    setup round 0: 24 cells to SLVT, setup -56.0 ps, hold -41.4 ps
+    flops of failing setup paths to another flavour: 2, setup -54.1 ps, hold -41.4 ps
+    hold round 0: 12 cells one flavour slower, setup -54.1 ps, hold -13.7 ps
+    after the swaps: setup -54.1 ps (TNS -54.1), hold -8.9 ps (TNS -130.9)
+    buffers on capturing pins: 478; kept for setup: 0; slice inputs left: 0
+    nets routed again: 7030
+
+The setup miss is one path, read on ``8_fix.odb`` with ``8_fix.spef`` at
+SS (``report_checks``, the final slice views)::
+
+    Startpoint: u_return_buffer.landing_lane[3].head_entry$_SDFF_PN0_
+    Endpoint: u_slice3 (rising edge-triggered flip-flop clocked by clk)
+      0.0  +77.3   868.4 ^ ...head_entry$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+     49.1  +14.9   965.5 v wire75833/A (BUFx16f_ASAP7_75t_SL)
+    319.2 +106.2  1101.1 v _66224_/A (OR5x1_ASAP7_75t_SL)
+    206.2  +68.4  1352.4 v wire75385/A (BUFx6f_ASAP7_75t_SL)
+     52.2  +14.0  1415.0 v u_slice3/clk_wake (dsa_slice)
+    -103.8 library setup time (the slice's clock-gate enable)
+    -56.0   slack (VIOLATED)
+
+(slew, wire delay, arrival). The five-input OR that forms slice 3's
+``clk_wake`` stands at x = 333 um, about 120 um west of both the return
+buffer's lane-3 logic (x = 454 to 469 um) and slice 3's pin (x = 474 um),
+so the wake signal crosses that distance twice; after the routed ECO's
+full route the two crossings cost 106 and 68 ps of wire delay, with 319
+ps of slew at the OR's input, where the same path had at least +12.5 ps
+on the previous route. The last ECO stage only swaps thresholds and
+buffers capturing pins, so it cannot mend this path; the next miss, -6.6 ps
+into ``req_data[995]`` from ``u_port2.read_select[0]``, has a 32-load
+buffer with 141 ps of slew. The cure belongs in the routed ECO: setup
+repair on the paths into the slices' ``clk_wake`` pins after its route, or
+the OR placed beside its output's pin before it. It has not been run.
+
+The last ECO's route and the final stage were running when this part of
+the record was written; with the swaps above, the final setup is expected
+near -54 ps on this path.
